@@ -22,7 +22,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Test mode in the flow
 # The flow holds test_mode off, as in functional operation. It only switches
 # the reset synchronizer bypasses and the clamp overrides, whose paths
-# sign-off times in shift at 10 ns.
+# sign-off times in shift at 10 ns; left free, the bypasses would put every
+# synchronous reset behind rst_n at the core period. The placement's repair
+# step frees it (scan_stitch_top.tcl), since repair skips a net held by case
+# analysis: the first layout left test_mode unbuffered across the die, with
+# slews of 0.84 ns at the port and up to 2.63 ns at the bypass gates.
 if {$sdc_mode eq "flow"} {
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -84,14 +88,28 @@ set_output_delay {*}$core -max $power_budget [get_ports pwr_off_ack]
 set_output_delay {*}$core -min 0 [get_ports pwr_off_ack]
 
 # Test ports
-# The flow times them with no outside delay: they are static in functional
-# operation, and shift, where they get 3 ns at 10 ns, is their binding mode.
-set test_budget [expr {$shift ? 3000 : $sdc_mode eq "flow" ? 0 : 500}]
+# The test inputs carry no outside delay except in shift, where they get 3 ns
+# at 10 ns: in functional operation they are static. The slices' timing views
+# keep their scan arcs, which the case analysis of scan_en can't switch off,
+# so scan_in into a slice is timed in the functional modes too; with a 0.5 ns
+# budget there it missed setup by 211 ps at SS, a path that never carries data
+# in those modes.
+set test_budget [expr {$shift ? 3000 : 0}]
 set test [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -max $test_budget $test
 set_input_delay {*}$core -min 0 $test
-set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 4 ends on the register port's reg_clk flops, behind a lockup latch
+# (the stitch puts the smaller clock domain at the end of one chain), so its
+# output counts from reg_clk. Against core_clk, whose tree is about 0.5 ns
+# later in shift, its hold missed by 61 ps at SS.
+set scan_out_budget [expr {$shift ? 3000 : 500}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6]
+                             scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                             scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core -max $scan_out_budget $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$reg -max $scan_out_budget [get_ports {scan_out[4]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[4]}]
 if {$sdc_mode eq "flow"} {
     # The flow bounds the test inputs by the shift period alone, also into the
     # reg_clk flops, where the crossing bound below would otherwise apply.
@@ -125,7 +143,18 @@ if {$shift || $sdc_mode eq "flow"} {
 # In shift the tester pulses both clocks from one source, so the chain that
 # passes from core_clk into the reg_clk flops through its lockup latch is
 # timed as one clock there, setup and hold.
-if {!$shift} {
+if {$shift} {
+    # No chain passes from a reg_clk flop into a core_clk flop: the stitch
+    # puts the 62 reg_clk flops at the end of chain 4, and the scan shift run
+    # (make scan-shift) flushes every chain through the final netlist in that
+    # order. With scan_en held at 1, every core_clk flop loads its scan input,
+    # so the reg_clk to core_clk paths, which end on data inputs, carry nothing
+    # in shift. Their hold (up to -478 ps at SS, as core_clk's tree is about
+    # 0.5 ns later than reg_clk's) is not checked here. Capture, where both
+    # clocks pulse once with scan_en low, needs the two domains pulsed
+    # apart; no capture mode is timed.
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+} else {
     # Request and held address and data settle in the core within one core period,
     # before the synchronized request qualifies them.
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -39,6 +39,9 @@ fre_top_RTL  := $(FRE_TOP_SOURCES) $(FRE_ROOT)/rtl/fre_config.vh
 FRE_FLOORPLAN_SCRIPTS := scan_swap.tcl rc.tcl
 FRE_PLACE_SCRIPTS := rc.tcl supplies.tcl place_report.tcl scan_stitch.tcl
 FRE_CTS_SCRIPTS := rc.tcl cts_pre.tcl cts_post.tcl
+# Scripts of one level only
+fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl
+fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -83,7 +86,7 @@ $(2)-gpl: $$($(2)_RESULTS)/3_3_place_gp.odb
 
 # repair and detailed placement
 $(FRE_STAMPS)/$(1).dpl: $$($(2)_RESULTS)/3_3_place_gp.odb FORCE $(5)
-	$$(call fre_stamp,$(1),place,$$< $$($(2)_RESULTS)/2_floorplan.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_PLACE_SCRIPTS)) $(5))
+	$$(call fre_stamp,$(1),place,$$< $$($(2)_RESULTS)/2_floorplan.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_PLACE_SCRIPTS) $($(1)_PLACE_SCRIPTS)) $(5))
 $$($(2)_RESULTS)/3_place.odb: $(FRE_STAMPS)/$(1).dpl
 	$$(call fre_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 .PHONY: $(2)-place
@@ -91,7 +94,7 @@ $(2)-place: $$($(2)_RESULTS)/3_place.odb
 
 # cts
 $(FRE_STAMPS)/$(1).cts: $$($(2)_RESULTS)/3_place.odb FORCE
-	$$(call fre_stamp,$(1),cts,$$< $$($(2)_RESULTS)/3_place.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_CTS_SCRIPTS)) $(wildcard $(FRE_ROOT)/constraints/$(1)*.sdc))
+	$$(call fre_stamp,$(1),cts,$$< $$($(2)_RESULTS)/3_place.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_CTS_SCRIPTS) $($(1)_CTS_SCRIPTS)) $(wildcard $(FRE_ROOT)/constraints/$(1)*.sdc))
 $$($(2)_RESULTS)/4_cts.odb: $(FRE_STAMPS)/$(1).cts
 	$$(call fre_orfs,$(1)) do-cts
 .PHONY: $(2)-cts

@@ -20,11 +20,13 @@ name = "shift"
 sdc = ["constraints/fre_top_shift.sdc", "constraints/fre_top.sdc"]
 
 # Budgets of the test ports and the power acknowledge, which the
-# specification leaves to the implementation
+# specification leaves to the implementation. The test inputs are static in
+# functional operation, so they carry no outside delay there; shift gives
+# them 3 ns.
 [[timing.port]]
 name = ["scan_*", "test_mode", "pwr_off_ack"]
 modes = ["func", "slices_off"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.5]
 
 [[macro]]

@@ -68,8 +68,9 @@ export SLEW_MARGIN       = 25
 export CAP_MARGIN        = 20
 export PLACE_DENSITY     = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
-# Chains are stitched by location once the cells are placed, ahead of repair.
-export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/scan_stitch.tcl
+# Chains are stitched by location once the cells are placed, ahead of repair,
+# and each scan_out is gated by scan_en.
+export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/scan_stitch_top.tcl
 # The slice's own chain lengths, which each top chain starts with
 export FRE_SLICE_SCAN_LENGTHS = $(shell awk 'NR > 1 {print $$2}' $(FRE_SLICE)/../reports/scan_chains.txt 2>/dev/null)
 export POST_RESIZE_TCL   = $(FRE_SCRIPTS)/supplies.tcl
@@ -79,7 +80,10 @@ export POST_DETAIL_PLACE_TCL = $(FRE_SCRIPTS)/place_report.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL       = $(FRE_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL      = $(FRE_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL      = $(FRE_SCRIPTS)/cts_post_top.tcl
+# Farthest a register may lie from its leaf buffer (um); the tree builder
+# clusters within 50 um.
+export FRE_CLOCK_LEAF_REACH = 50
 # Slow-corner advance of each SRAM clock gate's tap over the mean register
 # arrival, and the gate that drives the macro's clock pin, as in the slice
 export FRE_SRAM_CLOCK_OFFSET = 140

@@ -277,6 +277,30 @@ foreach inst $cells {
 check [expr {[llength $plain] == 0 && $scan > 0}] "scan flops" "$scan SDFH, [llength $plain] plain flops [lrange $plain 0 3]"
 check [expr {$enable_errors == 0}] "scan enable" "$enable_errors scan flops not driven from scan_en"
 
+# Clock port of a flop or latch, behind buffers, inverters and clock gates
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "none" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match CLKBUF* $master] || [string match *INV* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return "none"
+        }
+    }
+    return "none"
+}
+
 proc pin_of {source} {
     regexp {^(.*)/([^/]+)$} $source -> inst pin
     return [[[ord::get_db_block] findInst $inst] findITerm $pin]
@@ -293,11 +317,18 @@ if {$chains == 0} {
     set broken {}
     set bad_ends {}
     set lockups 0
+    set clock_changes {}
+    set bad_changes {}
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
         set length 0
         set upstream 0
         set source [source_of [$bterm getNet]]
+        # The flop after the one being walked to, its clock, and whether a
+        # lockup latch lies between them
+        set downstream ""
+        set downstream_clock ""
+        set latch_between 0
         while {$source ne "port scan_in\[$index\]"} {
             if {[string match "port *" $source] || $source eq "none"} {
                 lappend broken "scan_out\[$index\] from $source"
@@ -316,10 +347,42 @@ if {$chains == 0} {
                 }
                 dict set on_chain $inst $index
                 incr length
+                # A chain may change clock only from clk to another clock, through
+                # a lockup latch: sign-off's shift mode leaves hold unchecked from
+                # reg_clk into clk, so no chain may take that way.
+                set clock [clock_port_of $inst]
+                if {$downstream ne "" && $clock ne $downstream_clock} {
+                    lappend clock_changes "scan_out\[$index\] $clock to $downstream_clock"
+                    if {$clock ne "clk" || !$latch_between} {
+                        lappend bad_changes "[$inst getName] ($clock) to [$downstream getName] ($downstream_clock), latch $latch_between"
+                    }
+                }
+                set downstream $inst
+                set downstream_clock $clock
+                set latch_between 0
                 set source [source_of [[$inst findITerm SI] getNet]]
             } elseif {[string match DLL* [$master getName]]} {
                 incr lockups
+                set latch_between 1
                 set source [source_of [[$inst findITerm D] getNet]]
+            } elseif {$length == 0 && [string match AND2* [$master getName]]} {
+                # The gate at the port, which holds scan_out low unless scan_en is high
+                set next none
+                set enable none
+                foreach input [$inst getITerms] {
+                    if {![$input isInputSignal]} continue
+                    set candidate [source_of [$input getNet]]
+                    if {$candidate eq "port scan_en"} {
+                        set enable $candidate
+                    } else {
+                        set next $candidate
+                    }
+                }
+                if {$enable eq "none" || $next eq "none"} {
+                    lappend broken "scan_out\[$index\] through $source without scan_en"
+                    break
+                }
+                set source $next
             } elseif {[$master getType] eq "BLOCK"} {
                 regexp {\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> block_chain
                 set block_in [source_of [[$inst findITerm "scan_in\[$block_chain\]"] getNet]]
@@ -367,6 +430,9 @@ if {$chains == 0} {
     check [expr {$own_spread <= 1 && $full_spread <= 1}] "scan balance" \
         "chains of [tcl::mathfunc::min {*}$full] to [tcl::mathfunc::max {*}$full] flops, [tcl::mathfunc::min {*}$own] to [tcl::mathfunc::max {*}$own] at this level"
     check [expr {[llength $bad_ends] == 0}] "scan chain ends" "[llength $bad_ends] chains end on a synchronizer first stage [lrange $bad_ends 0 3]"
+    check [expr {[llength $bad_changes] == 0}] "scan clock changes" \
+        "[llength $clock_changes] clock changes ([lsort -unique [lmap change $clock_changes {lrange $change 1 end}]]),\
+        [llength $bad_changes] not from clk through a lockup latch [lrange $bad_changes 0 3]"
 }
 
 # Routing layers: the flow's setting and every signal pin within it; the
