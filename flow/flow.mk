@@ -108,8 +108,8 @@ $$($(2)_RESULTS)/5_route.odb: $(FRE_STAMPS)/$(1).route
 .PHONY: $(2)-route
 $(2)-route: $$($(2)_RESULTS)/5_route.odb
 
-# finish and GDS
-$(FRE_STAMPS)/$(1).finish: $$($(2)_RESULTS)/5_route.odb FORCE $(6)
+# finish and GDS, from the ECO's database where the level has one
+$(FRE_STAMPS)/$(1).finish: $$($(2)_RESULTS)/$$(or $$($(1)_ROUTED),5_route.odb) FORCE $(6)
 	$$(call fre_stamp,$(1),finish,$$< $$($(2)_RESULTS)/5_route.sdc $(6))
 $$($(2)_RESULTS)/6_final.gds: $(FRE_STAMPS)/$(1).finish
 	$$(call fre_orfs,$(1)) do-finish
@@ -135,6 +135,20 @@ endef
 
 $(eval $(call fre_level,fre_slice,slice,outline_slice.tcl pins_slice.tcl macros_slice.tcl pdn_slice.tcl))
 $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl pdn_top.tcl ../fre_top/pin_order.txt,$(FRE_BUILD)/fre_slice/results/fre_slice.lef,$(FRE_BUILD)/fre_slice/reports/scan_chains.txt $(addprefix $(FRE_BUILD)/fre_slice/results/fre_slice_,slow.lib typ.lib fast.lib),$(FRE_BUILD)/fre_slice/results/6_final.gds))
+
+# ECO on the routed top: hold buffers and slew repair inside the ECO margins,
+# from the routed and filled database (5_3_fillcell.odb, which the ECO leaves
+# as it is). Its result replaces 5_route.odb, which the finish step reads.
+fre_top_ROUTED := 5_4_eco.odb
+$(top_RESULTS)/5_3_fillcell.odb: $(top_RESULTS)/5_route.odb
+$(FRE_STAMPS)/fre_top.eco: $(top_RESULTS)/5_3_fillcell.odb FORCE
+	$(call fre_stamp,fre_top,eco,$< $(top_RESULTS)/5_route.sdc $(FRE_SCRIPTS)/eco.tcl)
+$(top_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/fre_top.eco
+	$(call fre_orfs,fre_top) run RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_OUTPUT=5_4_eco.odb
+	cp $@ $(top_RESULTS)/5_route.odb
+.PHONY: top-eco
+top-eco: $(top_RESULTS)/5_4_eco.odb
 
 # Slice views for the top from the final layout and its parasitics, each
 # corner in a session of its own

@@ -5,7 +5,7 @@ import hashlib
 import os
 import re
 
-STAGES = ("synth", "floorplan", "place", "cts", "route", "finish", "targets")
+STAGES = ("synth", "floorplan", "place", "cts", "route", "eco", "finish", "targets")
 
 
 def config_part(path, section):
