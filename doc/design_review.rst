@@ -213,3 +213,26 @@ are marked so.
        no fault.
      - top sign-off ``slack``; bench runs ``test=backpressure``,
        ``test=unaligned`` and ``test=workload``
+   * - DR-20
+     - Scan chain 4 ended on a register port flop that crosses into the core
+       qualified by the synchronized request, and in functional operation it
+       drove ``scan_out[4]``, an unqualified destination. In shift, which
+       times ``core_clk`` and ``reg_clk`` as one clock, the ``reg_clk`` to
+       ``core_clk`` data paths missed hold by up to 478 ps, since the
+       ``core_clk`` tree is about 0.5 ns later.
+     - medium
+     - Each top ``scan_out`` is gated by ``scan_en``. Hold from ``reg_clk``
+       into ``core_clk`` is not checked in shift: no chain takes that way,
+       which the target check holds on every layout, and shift loads no data
+       input. Capture is not a timed mode, and the README lists that the two
+       domains need their capture pulses apart.
+     - top sign-off ``crossings`` and ``slack``; target check ``scan clock
+       changes`` and its bad input in ``tests/cases/scan``
+   * - DR-21
+     - The flow held ``test_mode`` at 0 by case analysis, and repair skips
+       such a net, so it crossed the die unbuffered: 0.84 ns of slew at the
+       port and up to 2.63 ns at the reset bypass gates.
+     - medium
+     - The top's placement repair step frees ``test_mode``; timing repair
+       still sees it held.
+     - top sign-off ``electrical``

@@ -111,5 +111,11 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. The block has
 16 scan chains on ``scan_in`` and ``scan_out``, and chains 4s to 4s + 3
-pass through slice s. The chains are stitched after placement, which the
-trial netlist does not do yet, so ``scan_out`` reads 0.
+pass through slice s. The chains are stitched after placement; each
+``scan_out`` is gated by ``scan_en`` and reads 0 whenever ``scan_en`` is low.
+The test inputs are static in functional operation and carry no budget
+there; in shift (10 ns) each has 3 ns. ``scan_out[4]`` ends on the register
+port's ``reg_clk`` flops and is timed against ``reg_clk``; the others against
+``clk``. The tester pulses ``clk`` and ``reg_clk`` from one source in shift.
+Capture is not timed: the ``reg_clk`` tree is about 0.5 ns earlier than the
+``clk`` tree, so a capture pulse must reach the two domains apart.

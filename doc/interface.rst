@@ -554,7 +554,8 @@ Test ports
 ``test_mode`` high the reset synchronizers pass their reset inputs straight
 through, and clock gates are enabled by ``scan_en``. The 16 scan chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Chains 4s to 4s + 3 pass through slice
-s. ``scan_out`` is 0 until the chains are stitched.
+s. Each ``scan_out`` is gated by ``scan_en`` at the top and reads 0 while
+``scan_en`` is low.
 
 Slice partition
 ---------------

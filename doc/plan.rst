@@ -415,6 +415,17 @@ inverted output, so every link inverts. No chain ends on the first stage of
 a synchronizer. The reset synchronizers' flops have an asynchronous reset
 and no scan twin, and ``test_mode`` bypasses them during shift.
 
+At the top each ``scan_out`` leaves through an ``AND2x2`` gated by
+``scan_en``. Chain 4 ends on a register port flop that crosses into the core
+qualified by the synchronized request; ungated, it drove ``scan_out[4]`` in
+functional operation, an unqualified destination for that crossing, and the
+gate also keeps the chains' last flops from toggling the outputs. A chain
+changes clock only from ``core_clk`` to ``reg_clk``, through the lockup
+latch, never back; the target check traces every chain and holds that. In
+shift, hold is therefore not checked from ``reg_clk`` into ``core_clk``:
+those paths end on data inputs that shift does not load. Capture is not a
+timed mode.
+
 Budgets
 -------
 

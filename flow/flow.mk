@@ -42,6 +42,8 @@ FRE_CTS_SCRIPTS := rc.tcl cts_pre.tcl cts_post.tcl
 # Scripts of one level only
 fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl
 fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
+# The database that the top's finish step reads: the ECO's (see below)
+fre_top_ROUTED := 5_4_eco.odb
 
 .PHONY: FORCE
 FORCE:
@@ -136,16 +138,17 @@ endef
 $(eval $(call fre_level,fre_slice,slice,outline_slice.tcl pins_slice.tcl macros_slice.tcl pdn_slice.tcl))
 $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl pdn_top.tcl ../fre_top/pin_order.txt,$(FRE_BUILD)/fre_slice/results/fre_slice.lef,$(FRE_BUILD)/fre_slice/reports/scan_chains.txt $(addprefix $(FRE_BUILD)/fre_slice/results/fre_slice_,slow.lib typ.lib fast.lib),$(FRE_BUILD)/fre_slice/results/6_final.gds))
 
-# ECO on the routed top: hold buffers and slew repair inside the ECO margins,
-# from the routed and filled database (5_3_fillcell.odb, which the ECO leaves
-# as it is). Its result replaces 5_route.odb, which the finish step reads.
-fre_top_ROUTED := 5_4_eco.odb
+# ECO on the routed top: setup repair by threshold voltage alone, from the
+# routed and filled database (5_3_fillcell.odb, which the ECO leaves as it
+# is). Its result replaces 5_route.odb, which the finish step reads.
 $(top_RESULTS)/5_3_fillcell.odb: $(top_RESULTS)/5_route.odb
 $(FRE_STAMPS)/fre_top.eco: $(top_RESULTS)/5_3_fillcell.odb FORCE
-	$(call fre_stamp,fre_top,eco,$< $(top_RESULTS)/5_route.sdc $(FRE_SCRIPTS)/eco.tcl)
+	$(call fre_stamp,fre_top,eco,$< $(top_RESULTS)/5_route.sdc $(FRE_SCRIPTS)/eco.tcl $(FRE_SCRIPTS)/eco_apply.tcl)
 $(top_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/fre_top.eco
 	$(call fre_orfs,fre_top) run RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_OUTPUT=5_4_eco.odb
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SWAPS=5_4_eco_swaps.txt
+	$(call fre_orfs,fre_top) run RUN_SCRIPT=$(FRE_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SWAPS=5_4_eco_swaps.txt FRE_ECO_OUTPUT=5_4_eco.odb
 	cp $@ $(top_RESULTS)/5_route.odb
 .PHONY: top-eco
 top-eco: $(top_RESULTS)/5_4_eco.odb

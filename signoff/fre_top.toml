@@ -9,11 +9,11 @@ gds = "build/fre_top/results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fre_top_func.sdc", "constraints/fre_top.sdc"]
+sdc = ["constraints/fre_top_func.sdc", "constraints/fre_top.sdc", "signoff/fre_top_test_ports.sdc"]
 
 [[mode]]
 name = "slices_off"
-sdc = ["constraints/fre_top_slices_off.sdc", "constraints/fre_top.sdc"]
+sdc = ["constraints/fre_top_slices_off.sdc", "constraints/fre_top.sdc", "signoff/fre_top_test_ports.sdc"]
 
 [[mode]]
 name = "shift"
@@ -21,12 +21,12 @@ sdc = ["constraints/fre_top_shift.sdc", "constraints/fre_top.sdc"]
 
 # Budgets of the test ports and the power acknowledge, which the
 # specification leaves to the implementation. The test inputs are static in
-# functional operation, so they carry no outside delay there; shift gives
-# them 3 ns.
+# functional operation, so they get a nominal 100 ps there
+# (signoff/fre_top_test_ports.sdc); shift gives them 3 ns.
 [[timing.port]]
 name = ["scan_*", "test_mode", "pwr_off_ack"]
 modes = ["func", "slices_off"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.5]
 
 [[macro]]

@@ -98,12 +98,11 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_ROUTE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 
 # eco
-# Hold at the fast corner inside this margin (ps) gets a buffer, and a slew
-# within this share of its limit (%) is repaired, on the routed database.
-# The first layout's one hold miss at sign-off (-3.2 ps) read the same in the
-# flow's own extraction; the margin is the flow's hold margin.
-export FRE_ECO_HOLD_MARGIN = 15
-export FRE_ECO_SLEW_MARGIN = 10
+# Setup inside this margin (ps) on the routed database is repaired by moving
+# cells on the failing paths from LVT to SLVT, in at most this many rounds.
+export FRE_ECO_SETUP_MARGIN = 10
+export FRE_ECO_HOLD_MARGIN = 0
+export FRE_ECO_ROUNDS    = 6
 
 # finish
 # The typical view is written for the chip's power analysis only.
