@@ -242,6 +242,16 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0 (router)
      - die 442.8 x 341.3
+   * - ``top-final-8``
+     - 7cb2032
+     - fre_top
+     - GDS, SIGNOFF OPEN (28 passed, ``electrical`` open on ``port_buffers``)
+     - +10.7 (sign-off, SS)
+     - 0
+     - +2.3 ps (sign-off, FF); 3,035 and 514 hold buffers
+     - 0
+     - 0 (router and sign-off)
+     - die 442.8 x 341.3, 38,690 cells, drop 0.95 / 1.06 / 0.92%
 
 Records
 -------
@@ -262,6 +272,9 @@ Records
   fixes and the passing run
 - First full pass of the top: the clock tree tries, the two RTL changes
   they called for, and the routed top
+- Second layout of the top: the fixes for the first sign-off's misses, the
+  two ECOs on the routed top and why the first was dropped, the sign-off run
+  and flat timing
 
 The pictures in ``img/`` are made by ``make pictures`` from the routed
 databases (``flow/scripts/picture.py``); the ``_place`` ones came from the

@@ -103,3 +103,86 @@ only where the next one did not undo it:
 The flow's extraction reads setup about 16 ps worse than sign-off's on these
 paths (-61.5 against -44.9 ps on the dropped layout); sign-off's own
 figures follow.
+
+Sign-off
+--------
+
+``signoff run signoff/fre_top.toml --record`` on this layout (the build of
+7cb2032), with the slice's report of ``slice-final-4``:
+
+::
+
+    SIGNOFF OPEN fre_top (not signed off): 28 passed; open: electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+    OPEN  electrical   18 of 19 items passed, 125 s
+            fail port_buffers: 13 ports meet logic with no buffer or pad between:
+            scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 8 more
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, func and slices_off
+     - +10.7 ps
+   * - hold at FF, func
+     - +2.3 ps (TT +2.5, SS +8.0)
+   * - setup and hold in shift
+     - +1,041.6 ps at SS, +2.3 ps at FF
+   * - static drop at the workload, SRAMs at their stated power
+     - VDD 0.95%, VDD_SW 1.06%, VSS 0.92% (limit 2.0%; estimates)
+   * - power at TT on the workload
+     - 122.8 mW, of which the macros 106.7 mW (estimate)
+   * - cells placed, SLVT share
+     - 38,690; 11.5% (target check)
+   * - router violations, DRC
+     - 0, 0
+
+The figures are in ``runs/signoff.csv``. The SRAM power adjustment read
+back from this run's power report passes (``make check-sram-power``:
+4.370 mW and 0.476 mW added against 4.368 and 0.476 configured). Scan shift
+through all 16 chains (17,269 flops), the four-state reset run and every
+target of the target check pass on the final netlist and database.
+
+The one open item comes from the scan_out gate: the stitch replaced each
+port buffer by the gate, and repair put a buffer back on only three ports.
+The next layout puts a buffer between each gate and its port, which needs
+placement again.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this run's sign-off outputs and those of
+``slice-final-4`` (both netlists, each slice's parasitics under its
+instance):
+
+::
+
+    flat_timing: FAIL func SS setup -183.3 ps hold 9.8 ps
+    flat_timing: PASS func FF setup 91.1 ps hold 3.8 ps
+    flat_timing: FAIL slices_off SS setup -182.2 ps hold 29.0 ps
+    flat_timing: PASS slices_off FF setup 89.1 ps hold 10.5 ps
+    flat_timing: PASS shift SS setup 1041.6 ps hold 29.0 ps
+    flat_timing: PASS shift FF setup 1074.2 ps hold 10.5 ps
+
+The failing path at SS is ``scan_in[2]`` to ``u_slice0/in_entry[14]$_DFF_P_``
+(its scan input). Until this run the script printed its slacks in seconds
+as "-0.0 ps"; it now converts them, which the lines above show.
+
+Hold passes in every mode and corner. The one failing path is a scan input
+in a functional mode, and its cause is electrical: the top's nets into the
+slices' ``scan_in`` and ``timeout_ticks`` pins reach the slices' first cells
+with up to 1.68 ns of slew (``u_slice0/hold7035/A``, on ``scan_in[2]``),
+since the slice view's input pins carry no slew limit and the top's repair
+never buffered them. The top's own sign-off, which reads the view, cannot
+see it. 1,946 drivers were left without parasitics in the flat session.
+The flat session reads the top's own constraints and not the sign-off file
+of the test input budgets, so its scan inputs have no outside delay there.
+The next layout gives the slice view's inputs a slew limit.
+
+The power-cycle bench did not run on the final netlists: they are flat, and
+the bench reaches the clamp outputs and the SRAM models by hierarchical name:
+
+::
+
+    POWERCYCLE FAIL: /var/cache/ischia-fre/build/fre_top/results/6_final.v has no module fre_iso

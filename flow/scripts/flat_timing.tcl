@@ -38,8 +38,10 @@ source $::env(FRE_ROOT)/constraints/fre_top.sdc
 set_propagated_clock [all_clocks]
 
 # Results
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# In the SDC's unit (ps): worst_slack_cmd gives seconds, which printed as
+# "-0.0 ps" before this conversion.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 report_checks -path_delay max -digits 1

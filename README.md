@@ -16,73 +16,82 @@ registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-This is the first full pass. The slice partition (`fre_slice`) is taken
-from the RTL to GDS with scan chains and signs off: `signoff run
-signoff/fre_slice.toml` gives SIGNOFF PASS with all 28 checks at commit
-a724f02 (RTL of the freeze below), on the layout of `slice-final-4`, built
-at 795a87b with the figures of `slice-final-3`. The top level (`fre_top`) is routed to GDS with scan chains and no DRC marker from the router (`top-final-7`), and its first whole sign-off run was made on that layout; the misses it has shown are in `signoff/pending`, each with its figure and cause.
-The top has not been signed off and no whole `signoff run` of the top has
-been made, so the design as a whole is not signed off. `signoff/pending`
-lists the project's own checks that have not run or passed on the top.
+This is the first full pass, with a second layout of the top. The slice
+partition (`fre_slice`) is taken from the RTL to GDS with scan chains and
+signs off: `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS with all
+28 checks at commit a724f02 (RTL of the freeze below), on the layout of
+`slice-final-4`, built at 795a87b with the figures of `slice-final-3`; its
+build is unchanged since. The top level (`fre_top`) is routed to GDS with
+scan chains and an ECO stage (`top-final-8`, built from 7cb2032), and its
+whole `signoff run` gives SIGNOFF OPEN: 28 checks pass and one is open,
+`electrical`, on its `port_buffers` item (13 `scan_out` ports driven straight
+by their scan-enable gate). The top is therefore not signed off, and neither
+is the design as a whole. `signoff/pending` lists that item and the
+project's own checks that have not passed on the top (flat timing, the
+power-cycle bench on the final netlists).
 
-Each figure below names the run that gave it, and the run table in `runs/`
-gives each run's commit. Figures that cross an SRAM rest on the fakeram
-typical-only views and are estimates, and so are the SRAM part of the power
-and the drop.
+The figures below come from the working tree at 7cb2032 and the runs it
+names. Each figure names its run, and the run table in `runs/` gives each
+run's commit. Figures that cross an SRAM rest on the fakeram typical-only
+views and are estimates, and so are the SRAM part of the power and the drop.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +1.5 ps, sign-off | `slice-final-3` | met |
 | hold at FF (slice) | 10 ps uncertainty | +12.4 ps, sign-off | `slice-final-3` | met |
-| clock, setup at SS (top) | 1111 ps | -211.0 ps, sign-off, at 5 endpoints, all from `scan_in` into a slice's scan pin in the functional modes; every other endpoint met | `top-final-7` | open (pending) |
-| hold at FF (top) | 10 ps uncertainty | -3.2 ps at FF (one endpoint) in func; -478 ps in shift on reg_clk to core_clk D pins | `top-final-7` | open (pending) |
-| register clock, scan shift | 250 MHz, 100 MHz | timed in the modes func, slices_off and shift at SS and FF | `slice-final-3`, `top-final-7` | slice met; top as above |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port checks | `top-final-7` | met except `scan_in` into the slices (above) |
-| SLVT share | at most 35% of cells | slice 18.6% (routed), top 10.8% (routed) | `slice-final-3`, `top-final-7` | met |
+| clock, setup at SS (top) | 1111 ps | +10.7 ps, sign-off, func and slices_off | `top-final-8` | met |
+| hold (top) | 10 ps uncertainty | +2.3 ps at FF, +2.5 ps at TT, +8.0 ps at SS, sign-off, every mode | `top-final-8` | met |
+| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,041.6 ps | `slice-final-3`, `top-final-8` | met |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks | `top-final-8` | met |
+| flat timing of both levels | every mode, SS and FF | -183.3 ps at SS in func and slices_off from `scan_in[2]` into a slice, from up to 1.68 ns of slew on the top's nets into the slices' scan and timeout pins; other modes and FF pass, hold passes everywhere | `make flat-timing` on `top-final-8` and `slice-final-4` | open (pending) |
+| port buffers (top) | a buffer at every port | 13 `scan_out` ports driven by their scan-enable gate | `top-final-8` | open (pending) |
+| SLVT share | at most 35% of cells | slice 18.6% (routed), top 11.5% (routed, after the ECO) | `slice-final-3`, `top-final-8` | met |
 | slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `slice-final-3` | met (within 3 points) |
-| channels between slices | at most 10 um | 9.94 um | `top-final-7` | met |
-| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `slice-final-3`, `top-final-7` | slice met; top met (target check) |
-| static drop at 1.25 x workload | 3% in all; slice 0.4%, top 2.0% | slice 0.23% (SRAMs at their stated power); top VDD 0.80%, VDD_SW 1.06%, VSS 0.86% (the top's SRAMs at Liberty's power; sign-off, at the workload) | `slice-final-3`, `top-final-7` | met at both levels (top without its SRAM adjustment, an estimate) |
+| channels between slices | at most 10 um | 9.94 um | `top-final-8` | met |
+| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `slice-final-3`, `top-final-8` | met |
+| static drop at 1.25 x workload | 3% in all; slice 0.4%, top 2.0% | slice 0.23%; top VDD 0.95%, VDD_SW 1.06%, VSS 0.92%; SRAMs at their stated power at both levels (sign-off, at the workload) | `slice-final-3`, `top-final-8` | met (estimates) |
 | latency, no contention | at most 12 cycles | 11 cycles | bench `test=latency` | met (RTL and gate-level) |
 | ingress throughput | at least 230 Gb/s | 230.42 Gb/s | bench `test=workload` | met (RTL and gate-level) |
-| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,952 placed; top 38,689 placed (routed, fill and taps aside) | `slice-final-3`, `top-final-7` | the top is about twice its estimate, within its limits file |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `make mutants` at a59397d | met |
-| coverage | 90% lines and branches | pass at both levels | `make coverage` at a59397d | met |
-| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated | `slice-final-3`, `top-final-7` | met: shift through all 16 top chains and 4 slice chains of the final netlists passes |
-| power-cycle simulation on the final netlists | no unknown output, no loss | pass on the RTL and the synthesized netlists at the freeze; not run on the final netlists | `make power-cycle` | open (pending) |
+| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,952 placed; top 31,873 synthesized, 38,690 placed | `slice-final-3`, `top-final-8` | the top is about twice its estimate, within its limits file |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | sign-off runs of `slice-final-4` and `top-final-8` | met |
+| coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; slice 100% and 99.2% | sign-off runs | met |
+| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `slice-final-3`, `top-final-8` | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss | pass on the RTL and the synthesized netlists at the freeze; the bench does not run on the flat final netlists | `make power-cycle` | open (pending) |
 
 ### Open items
 
-Closed in this pass: scan stitching at both levels, clock trees, routing
-with no DRC marker from the router, fill and GDS of both levels, the slice's
-hand-off views built by `make` and read by the top, the UPF, the pin order
-file, the slice's whole sign-off (SIGNOFF PASS), the project's own checks on
-the slice (targets, scan shift, four-state reset run, SRAM power), and on the
-top the targets, the scan shift and the four-state reset run on the final
-netlists.
+Closed: scan stitching at both levels, clock trees, routing with no DRC
+marker, fill and GDS of both levels, the slice's hand-off views built by
+`make` and read by the top, the UPF, the pin order file, the slice's whole
+sign-off (SIGNOFF PASS), and on the top: setup, hold, slews, clocks,
+crossings, structure, routing, DRC, LVS, drop at the stated SRAM power,
+the RTL comparison and the levels check in its sign-off run; the target
+check, the scan shift, the four-state reset run and the SRAM power
+adjustment on its final netlist and database. Every miss of the top's first
+sign-off run is closed; `runs/top-second-pass.rst` gives each cause and
+change.
 
 Open, each in `signoff/pending` or below:
 
-- The top's sign-off misses of run `top-final-7`: setup from `scan_in` into
-  the slices, hold in shift on reg_clk to core_clk paths and one 3.2 ps hold
-  miss at FF, reset and `test_mode` net slews, one clock pin slew, the scan
-  chain that ends on a qualified crossing register, and 15 unread register
-  port inputs now allowed in the configuration. Each row gives the cause and
-  the fix planned for the next layout.
-- The top's first sign-off run passed routing, drop, DRC, LVS, the RTL
-  comparison and the levels check too. Its verdict was SIGNOFF FAIL, since
-  the pending list was written after it; every check it failed now has a
-  row there, the figure record included (`runs/signoff.csv` gets the top's
-  row once its misses are closed).
-- Flat timing over both levels (`make flat-timing`) has not been run; it
-  reads the top's sign-off outputs. Its script fails when they are missing.
-- The power-cycle bench has not run on the final netlists.
-- The top's SRAM power adjustment was derived after its run and is read from
-  the next run on.
-- `make signoff` was written and its steps were run one by one in this pass,
-  but it has not been run whole from a clean checkout.
-- The clock-pin slew check of our own is not needed, since the SDC sets no
-  clock-path slew limit; sign-off's own clock-pin slew check at TT applies.
+- `port_buffers` on the top: the stitch puts a scan-enable gate in place of
+  each `scan_out` buffer, and repair put a buffer back on three ports only.
+  The fix (a buffer behind each gate) needs the top's placement again.
+- Flat timing fails at SS in the functional modes on `scan_in` into the
+  slices, because the top's nets into the slices' `scan_in` and
+  `timeout_ticks` pins carry up to 1.68 ns of slew at the slices' first
+  cells: the slice view's inputs have no slew limit, so neither the top's
+  repair nor its sign-off, which reads the view, sees them. The next layout
+  gives the view's inputs a slew limit. The flat run also reads the top's
+  own constraints, not the sign-off file of the test input budgets, and
+  left 1,946 drivers without parasitics.
+- The power-cycle bench does not run on the final netlists, which are flat:
+  it reaches the clamp outputs and the SRAM models by hierarchical name.
+- The top's ECO changes threshold voltage only. Hold buffers on the routed
+  database would need the router to work in place, which it did not do here
+  (it climbed to 808,968 violations); routed again whole, the level lost
+  49 ps of setup on the egress paths. Hold at FF stands at +2.3 ps.
+- `make signoff` was written and its steps were run one by one, but it has
+  not been run whole from a clean checkout.
 - Scan test of the top's own flops needs the slice rail on (DR-17).
 - The top's data macros in facing pairs send both macros' read data over
   the inner macro on M6 alone; global routing converged, but the next
@@ -105,6 +114,18 @@ Open, each in `signoff/pending` or below:
   cleared by the slice reset; datapath flops without one keep their values
   from before the power-down.
 - Slice setup at SS closed with 1.5 ps to spare (`slice-final-3`).
+- Capture is not a timed mode. The `reg_clk` tree is about 0.5 ns earlier
+  than the `clk` tree, so `reg_clk` to `clk` paths would miss hold if one
+  capture pulse reached both domains at once; shift does not check that
+  hold, which rests on no chain passing from `reg_clk` into `clk` (the
+  target check holds it).
+- The egress registers loaded from `out_ready` close setup at SS with about
+  10 ps: an enable net of 62 to 64 loads after the port's 560 ps budget, into
+  registers clocked about 100 ps ahead of the mean arrival. The flow's
+  extraction reads them 16 ps worse than sign-off's, and a second routing of
+  the level moved them by 49 ps.
+- Hold at FF at the top has 2.3 ps to spare, on a scan link into a gated
+  subtree of the completion queue.
 - Three coverage items are not reached (the link queue's second entry in
   `fre_bufmgr`, one residue arm in `fre_egress`, the TICKS of 7 arm in
   `fre_sweep`, which `fre_regs` never passes), and some mutants survive.
@@ -164,6 +185,7 @@ used.
 | `make ci` | bench, mutants and coverage, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks below; fails unless every level says SIGNOFF PASS and every check passes |
 | `make slice-final`, `make top-final` | the flow of a level to GDS (the top builds the slice first) |
+| `make top-eco` | the top's ECO on the routed database: setup, slew and hold by threshold voltage, no wire changed |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and pin order in `build/handoff/` |
 | `make slice-check-final`, `make top-check-final` | utilization, aspect, channels, pin sides, macros, scan chains, routing layers, SLVT share and bumps on the final layouts |
 | `make scan-shift` | shift through every chain of both final netlists (Icarus) |
