@@ -317,6 +317,20 @@ and the buffer manager reads the macro on either. A ``rd_on_pop`` read that
 the port did not take is dropped, with its data and the release of its
 cell, and made again.
 
+At the top, a register that the tree builder left more than 50 um from its
+leaf buffer moves to the nearest leaf of the same tree
+(``flow/scripts/cts_leaves.tcl``), after a leaf with two flops 130 um apart
+gave 125 ps of clock slew at TT against the 60 ps limit.
+
+The top's last setup, slew and hold misses are repaired on the routed
+database by threshold voltage alone (``flow/scripts/eco.tcl``,
+``make top-eco``): LVT cells on failing setup paths and drivers over their
+slew limit move to their SLVT twins, and for a hold miss the buffers of the
+capturing clock gate's own subtree do, so that the gated registers are
+clocked earlier. Twins share footprint and pins, so no cell moves and no
+wire changes. Hold buffers would need the router to work in place on the
+routed database, which it did not do here.
+
 The ``reg_clk`` domain holds only the port, its reset synchronizer and the
 acknowledge synchronizer. The request level crosses into ``core_clk`` through
 ``fre_sync``, and the address and data, held stable by the requester and by
