@@ -13,6 +13,8 @@ all: ci
 include model/model.mk
 include flow/flow.mk
 include flow/ir.mk
+include flow/flat.mk
+include flow/handoff.mk
 
 # Testbench on the RTL at both levels
 bench:

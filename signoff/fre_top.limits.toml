@@ -66,3 +66,7 @@ min = 230.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 151120.0

@@ -153,6 +153,54 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $wrong_side] == 0}] "pin sides" "[llength $wrong_side] ports off their edge [lrange $wrong_side 0 5]"
 
+# Port buffers: an input port feeds buffers only and an output port is
+# driven by one (hold repair may put a delay cell there). Before the clock tree a clock port still reaches its
+# registers directly, so a port whose net reaches a clock pin is left to
+# sign-off. Unread inputs and undriven outputs have nothing to buffer.
+proc is_buffer {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+set unbuffered {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set drivers {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+                set clock 1
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {$clock} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[llength $loads] == 0} continue
+        incr port_count
+        foreach iterm $loads {
+            if {![is_buffer $iterm]} {
+                lappend unbuffered "[$bterm getName] ([[$iterm getInst] getName])"
+                break
+            }
+        }
+    } else {
+        if {[llength $drivers] == 0} continue
+        incr port_count
+        if {[llength $drivers] != 1 || [llength $loads] != 0 || ![is_buffer [lindex $drivers 0]]} {
+            lappend unbuffered "[$bterm getName] ([[[lindex $drivers 0] getInst] getName])"
+        }
+    }
+}
+check [expr {[llength $unbuffered] == 0}] "port buffers" \
+    "$port_count ports, [llength $unbuffered] without a buffer at the port [lrange $unbuffered 0 4]"
+
 if {$level eq "fre_top"} {
     # Stream pins in lane order, sideband at the lane-0 end, in the middle third
     set lanes {}

@@ -367,3 +367,77 @@ close $report
 global_connect
 puts "scan_stitch: $flop_count scan flops on $chain_count chains of $shortest to $longest flops,\
     $changes_total lockup latches"
+
+# Port buffers
+# The placer's buffer_ports ran before the chains existed, and it skips
+# inputs under case analysis (test_mode), so every input that still reaches
+# a cell other than a buffer gets one at its pin here, and so does every
+# output that a buffer does not drive. Clock ports are left to the tree.
+proc is_port_buffer {iterm} {
+    return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc place_at_port {inst bterm} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lassign [centre_of $box] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc buffer_ports_left {block master} {
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        set drivers {}
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+                    set clock 1
+                }
+                if {![is_port_buffer $iterm]} {
+                    lappend loads $iterm
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {$clock} continue
+        set name [regsub -all {[\[\]]} [$bterm getName] _]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {![llength $loads]} continue
+            set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+            place_at_port $buffer $bterm
+            set inner [odb::dbNet_create $block "port_buffer_${name}_y"]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+            incr port_buffers
+        } elseif {[llength $drivers] && ([llength $drivers] > 1 || [llength $loads] || ![is_port_buffer [lindex $drivers 0]])} {
+            # The port's net keeps its name; the logic moves to a net of its own.
+            set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+            place_at_port $buffer $bterm
+            set inner [odb::dbNet_create $block "port_buffer_${name}_a"]
+            foreach iterm [concat $drivers $loads] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+            incr port_buffers
+        }
+    }
+    global_connect
+    puts "scan_stitch: $port_buffers port buffers added"
+}
+
+buffer_ports_left $block $buffer_master

@@ -1,7 +1,7 @@
 # The top's chains: stitched as at both levels, then each scan_out port gated
-# by scan_en, so that it stays low outside shift. Chain 4 ends on the
-# register port's flops (u_regport/field_wdata), which cross into the core
-# qualified by a synchronized request; ungated, one of them drove scan_out[4]
+# by scan_en ahead of its port buffer, so that it stays low outside shift.
+# Chain 4 ends on the register port's flops (u_regport/field_wdata), which
+# cross into the core qualified by a synchronized request; ungated, one of them drove scan_out[4]
 # in functional operation, where sign-off's crossing check counts the port as
 # an unqualified destination. The gate also keeps the chains' last flops from
 # toggling the outputs in functional operation.
@@ -21,19 +21,25 @@ foreach bterm [$block getBTerms] {
         utl::error FLW 947 "scan_stitch_top: scan_out\[$index\] has no buffer from the stitch"
     }
     set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     $gate setOrient [$buffer getOrient]
     $gate setLocation {*}[$buffer getLocation]
     $gate setPlacementStatus PLACED
-    odb::dbInst_destroy $buffer
+    set gated_net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
     [$gate findITerm A] connect $input
     [$gate findITerm B] connect $enable
-    [$gate findITerm Y] connect $output
+    [$gate findITerm Y] connect $gated_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gated_net
+
+    # The port buffer stays, and moves to the pin.
+    place_at_port $buffer [$block findBTerm "scan_out\[$index\]"]
     incr gated
 }
-global_connect
 puts "scan_stitch_top: $gated scan_out ports gated by scan_en"
+
+# The gates read scan_en at its port, behind a buffer of their own.
+buffer_ports_left $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # The flow's constraints hold test_mode at 0, and repair skips a net under
 # case analysis, which left test_mode unbuffered across the die in the first
