@@ -404,9 +404,14 @@ The four slices form one row across the north of the die with channels of at
 most 10 um. The top's logic lies in a band along the south edge. Its stream
 pins are in the middle of the south edge in lane order, ingress and egress
 byte lanes interleaved, with the port registers and the shifter just above
-them. The four data macros stand as two facing pairs on either side of that
-datapath, each with its next-pointer macro stacked above it in the same
-orientation. Each slice's clamps and dispatch registers sit below that
+them. The four data macros stand two on either side of that datapath with every
+pin edge towards it, each with its next-pointer macro stacked above it in
+the same orientation. The inner two face the 100 um datapath column
+directly, and each outer one faces a 30 um channel of its own, whose buses
+cross the inner macro on M5 to M7. A first layout turned each pair to face
+a shared channel, so that every data bus crossed an inner macro to reach the
+datapath; global routing then needed four times the iterations and a sixth
+more wire, and lost 52 ps of setup. Each slice's clamps and dispatch registers sit below that
 slice's south edge. The top routes signals to M7, and M8 and M9 carry
 ``VDD``, ``VDD_SW`` and ``VSS``. A 50 um bump array feeds them: over the slice
 row the supply bumps are ``VDD_SW``, elsewhere ``VDD``, with ``VSS`` bumps
@@ -465,3 +470,44 @@ outline is sized for its synthesized cells with scan flops at 1.25 times
 their area, one hold buffer on each SRAM input, and 1.25 for the tree and
 repair, at 52% utilization. ``BANKS`` is
 set after the first synthesis to come nearest 22,000 cells per slice.
+
+The top came out at about twice its estimate of 17,000 cells. Its planned
+size is now about 32,000 synthesized cells (31,885 at the RTL freeze, run
+top-final-8), made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - what takes them
+   * - ``fre_bufmgr``
+     - 9,298
+     - free bitmap of 1,024 flops, prefetch registers, link queues, macro
+       wrappers
+   * - ``fre_egress``
+     - 6,996
+     - chain walker, lane realignment, holding and residue registers
+   * - ``fre_cplq``
+     - 6,765
+     - two-entry record queues of 198 bits for each slice, punt queue,
+       arbiter and job former
+   * - ``fre_ingress``
+     - 3,018
+     - port register, skid entry, framing and descriptor build
+   * - ``fre_dispatch``
+     - 2,939
+     - holding and dispatch registers and credit counters of the four
+       slices, punt queue
+   * - ``fre_regs``, ``fre_regport``
+     - 1,898
+     - registers, counters and the register port crossing
+   * - ``fre_iso`` (four)
+     - 824
+     - isolation clamps of the slice outputs
+   * - other
+     - 147
+     - power sequencer, synchronizers, reset synchronizers
+
+The placed top holds about 38,700 cells, with scan, the clock tree, repair
+and hold buffers.

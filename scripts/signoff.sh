@@ -30,18 +30,21 @@ step() {
 # Only SIGNOFF PASS signs a level off; OPEN, with its misses pending, does not.
 signoff_level() {
   local level="$1"
-  signoff run "signoff/${level}.toml" --out "$out/${level}" || return 1
+  local cores="$2"
+  signoff run "signoff/${level}.toml" -j "$cores" --record --out "$out/${level}" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "$out/${level}/report.json"
 }
 
-# Both levels to GDS, the slice first since the top reads its views
+# The slice first, since the top reads its views. The slice's sign-off runs
+# beside the top's layout, and the top's sign-off reads its report.
 step slice_gds make --no-print-directory slice-final slice-views
+echo "== slice_signoff: in the background, log in $out/logs/slice_signoff_run.log"
+signoff_level fre_slice 6 >"$out/logs/slice_signoff_run.log" 2>&1 &
+slice_signoff=$!
 step top_gds make --no-print-directory top-final
-
-# The sign-off command, slice first: the top reads its report
-step slice_signoff signoff_level fre_slice
-step top_signoff signoff_level fre_top
+step slice_signoff wait "$slice_signoff"
+step top_signoff signoff_level fre_top 14
 
 # Own checks on the final layouts and netlists
 step slice_targets make --no-print-directory slice-check-final

@@ -256,15 +256,16 @@ if {$level eq "fre_slice"} {
     set narrow [expr {[tcl::mathfunc::max {*}$channels] <= $::env(FRE_CHANNEL) + 0.001}]
     check [expr {$flush && $narrow && [llength $slices] == 4}] "slice row" "[llength $slices] slices on the north edge, channels $channels um"
 
-    # Data macros face their pair partner; next-pointer macros sit on their
-    # data macro in the same orientation with the pin edges in line.
+    # Every data macro's pin edge faces the stream datapath in the middle;
+    # next-pointer macros sit on their data macro in the same orientation
+    # with the pin edges in line.
     set data {}
     set next {}
     foreach inst $macros {
         if {[regexp {u_data([0-9])} [$inst getName] -> index]} { dict set data $index $inst }
         if {[regexp {u_next([0-9])} [$inst getName] -> index]} { dict set next $index $inst }
     }
-    foreach {index orientation} {0 MY 1 R0 2 MY 3 R0} {
+    foreach {index orientation} {0 MY 1 MY 2 R0 3 R0} {
         set d [dict get $data $index]
         set n [dict get $next $index]
         lassign [box_um [$d getBBox]] dx0 dy0 dx1 dy1
@@ -276,7 +277,7 @@ if {$level eq "fre_slice"} {
         }
     }
     check [expr {[llength $placement_errors] == 0}] "macro orientation" \
-        "data macros in facing pairs MY R0 | MY R0, next-pointer macros stacked alike [lrange $placement_errors 0 3]"
+        "data macros MY MY | R0 R0, pin edges towards the datapath, next-pointer macros stacked alike [lrange $placement_errors 0 3]"
 }
 
 # Scan: no plain flop left but the reset synchronizers, every SE from scan_en,

@@ -1,5 +1,6 @@
-# Slices across the north; buffer macros as two facing pairs on either side of
-# the stream datapath, each next-pointer macro stacked on its data macro
+# Slices across the north; buffer macros on either side of the stream
+# datapath with every pin edge towards it, each next-pointer macro stacked on
+# its data macro
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,22 +44,23 @@ foreach index [lsort -integer [dict keys $slices]] {
     $inst setPlacementStatus FIRM
 }
 
-# The datapath column is as wide as the stream pins need, and each pair of
-# data macros faces a 30 um channel for their buses and hold buffers.
+# The datapath column is as wide as the stream pins need. The inner macros
+# face it directly, and each outer macro faces a 30 um channel for its buses
+# and hold buffers, whose nets cross the inner macro above M4.
 set datapath 100.0
-set pair_channel 30.0
+set outer_channel 30.0
 lassign [size_of [dict get $data 0]] data_width data_height
 set gap 1.08
 set y_data [expr {$south + $gap}]
 set y_next [expr {$y_data + $data_height + $gap}]
 
-# Pins face east in MY and west in R0; a next-pointer macro keeps its pin
-# edge in line with that of its data macro.
+# Pins face east in MY (west of the datapath) and west in R0 (east of it); a
+# next-pointer macro keeps its pin edge in line with that of its data macro.
 set x1 [expr {$centre - $datapath / 2.0 - $data_width}]
-set x0 [expr {$x1 - $pair_channel - $data_width}]
+set x0 [expr {$x1 - $outer_channel - $data_width}]
 set x2 [expr {$centre + $datapath / 2.0}]
-set x3 [expr {$x2 + $data_width + $pair_channel}]
-set plan [list 0 $x0 MY 1 $x1 R0 2 $x2 MY 3 $x3 R0]
+set x3 [expr {$x2 + $data_width + $outer_channel}]
+set plan [list 0 $x0 MY 1 $x1 MY 2 $x2 R0 3 $x3 R0]
 foreach {index x orientation} $plan {
     set inst [dict get $data $index]
     place_macro -macro_name [$inst getName] -location [list $x $y_data] -orientation $orientation
