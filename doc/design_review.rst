@@ -236,3 +236,25 @@ are marked so.
      - The top's placement repair step frees ``test_mode``; timing repair
        still sees it held.
      - top sign-off ``electrical``
+   * - DR-22
+     - The changed buffer macro floorplan (every pin edge towards the
+       datapath) left the plan without a way for the top's grid, on M8 and
+       M9 only, to reach the macros' M4 supply rails or the slices' M6 pins.
+       Fed from the macro ends alone, a 256x256 macro at 6 mW would drop
+       about 58 mV per rail against the top's 14 mV share.
+     - medium
+     - The plan now states the band's M5 and M6 straps, which meet each
+       macro's M4 rails over it, and the M7 straps that meet the slices' M6
+       pins. The grid script already had them.
+     - top sign-off ``grid`` and ``ir``; the flow's connectivity check in
+       the final report (every shape on ``VDD``, ``VDD_SW`` and ``VSS``
+       connected in run top-final-8)
+   * - DR-23
+     - The plan had the outer macros' buses cross the inner macro on M5 to
+       M7, but M6 is the only horizontal signal layer there, so the crossing
+       has one layer: 1,312 tracks over a 256x256 macro for 523 nets.
+     - low
+     - The plan names M6 and the track count. About 40% of the tracks
+       suffice.
+     - global routing of run top-facing-1 (M6 75% used over the inner data
+       macros, no overflow)

@@ -1,59 +1,238 @@
 Integration notes
 =================
 
-Ischia-FRE is delivered as one hard block, ``fre_top``, with the four slice
-partitions placed inside it. The chip instantiates it once per ingress
-pipeline. The ports and registers are in the Ischia-FRE interface.
+Ischia-FRE is delivered as one hard block, ``fre_top``, with its four slice
+partitions already placed inside it. The chip carries two engines, one per
+ingress pipeline, so it places the block twice. The ports and registers are
+specified in the Ischia-FRE interface, and the floorplan, clocking and power
+plan in the Ischia-FRE specification.
 
-Views
------
+The block is not signed off yet. The slice signs off with SIGNOFF PASS on the
+layout of run ``slice-final-4``, and the top gives SIGNOFF OPEN on run
+``top-final-8`` with one item open (``port_buffers``: 13 ``scan_out`` ports
+are driven straight by their ``scan_en`` gate). Each level's hand-off folder
+carries its own sign-off summary with the verdict, the open items and the
+main figures.
 
-``make handoff`` builds every view from the repository and collects them in
-``build/handoff/``, one folder a level. The slice's LEF and Liberty are the
-ones the top is built with. Its Liberty is written one corner a session from
-constraints without input drivers, and holds ``test_mode`` low, since that
-input only bypasses the reset synchronizer for shift.
+Hand-off views
+--------------
+
+``make handoff`` builds the final layout and the views of both levels and
+then runs ``make handoff-collect``, which gathers them in
+``build/handoff/fre_slice`` and ``build/handoff/fre_top``. The collect step
+builds nothing of the layout. It copies the flow's results and sign-off's
+outputs, writes the constraints of each mode, the scan description and the
+sign-off summary, and records a SHA-256 of every file in ``SHA256SUMS``.
+It stops when a level's sign-off report was made on another GDS than the
+one it hands off, so the sign-off run must follow the last layout
+(``make signoff`` or ``signoff run signoff/LEVEL.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - file (``fre_top`` shown)
+     - made by
+     - used for
+   * - ``fre_top.gds``
+     - the flow's GDS step, with the slice layout merged in
+     - chip assembly and DRC. The fakeram SRAM macros are empty cells, to be
+       replaced by the real SRAM layouts
+   * - ``fre_top.lef``
+     - ``write_abstract_lef`` on the final database
+     - placement and routing of the chip, with pins, supply straps and
+       obstructions
+   * - ``fre_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model``, one corner a session
+     - chip timing with the block as one cell (SS and FF), chip power (TT)
+   * - ``fre_top.v``
+     - the flow's final netlist
+     - gate-level simulation, equivalence, chip timing inside the block. The
+       slices are instances of ``fre_slice``, whose netlist is in the slice
+       folder
+   * - ``fre_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction of each corner, copied from
+       ``build/signoff/LEVEL/parasitics/``
+     - timing of the final netlist. ASAP7 has one set of RC rules, so the
+       three files hold the same extraction
+   * - ``fre_top_func.sdc``, ``_slices_off.sdc``, ``_shift.sdc``
+     - OpenROAD ``write_sdc`` after reading the mode's SDC files of
+       ``signoff/fre_top.toml`` on the final netlist
+       (``flow/scripts/handoff_sdc.tcl``)
+     - timing of the final netlist in each mode, without the project's Tcl
+   * - ``fre_top.upf``
+     - ``upf/fre_top.upf``
+     - power-aware checks and simulation of both domains
+   * - ``fre_top_pin_order.txt``
+     - ``flow/fre_top/pin_order.txt``, written from the RTL's port list
+     - the order of the ports along each edge
+   * - ``fre_top_scan.txt``
+     - ``flow/scripts/handoff_scan.py`` from the stitch's chain report and a
+       trace of the final netlist
+     - test: chains, lengths, clock domains, lockup latches, shift and
+       capture
+   * - ``fre_top_signoff.txt``, ``fre_top_signoff.json``
+     - ``flow/scripts/handoff_signoff.py`` from
+       ``build/signoff/fre_top/report.json``, and the report itself
+     - the verdict, every check's status, slack by mode and corner, drop by
+       rail, power and size
+
+The slice folder holds the same views of ``fre_slice`` (modes ``func`` and
+``shift``, no pin order file). Its UPF (``fre_slice.upf``) gives the slice
+alone as one domain on ``VDD_SW`` and ``VSS``, and is written from the
+supply pins of its LEF and the supply states of the top's UPF. The chip
+needs the slice views only to look inside the top, since the top's LEF and
+Liberty already contain the slices.
+
+A few points on using the views:
+
+- Both Liberty views are written from our own constraints without input
+  drivers, with ``test_mode`` held low, on the flow's own extraction of the
+  final layout. They model functional operation only.
+- The written SDC files set ``set_units -time 1ps -capacitance 1fF`` ahead
+  of the values, so a timer that works in other units warns rather than
+  misreading them. They propagate the clocks and need the final netlist
+  with its SPEF.
+- The port budgets count from the mean clock arrival at the registers. A
+  written SDC gives each budget as ``-reference_pin`` on one register's
+  clock pin, chosen nearest the mean at all three corners at once. Sign-off
+  picks that register at each corner separately, so a budget read from the
+  hand-off file can sit a few picoseconds from sign-off's (the port
+  registers lie within 35.5 ps of the mean at the top in run
+  ``top-final-8``).
+- The ``func`` and ``slices_off`` files of the top include sign-off's 100 ps
+  budget on the test inputs (``signoff/fre_top_test_ports.sdc``). The test
+  inputs are static in those modes.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` shows that every view is present and unchanged since
+the collect, and that each is read by the tool that uses it: KLayout reads
+the GDS (one top cell of the level's name, with the slice layout inside the
+top), OpenROAD reads the LEF and each corner's Liberty and compares their
+pins, and OpenSTA links the netlist, reads each corner's SPEF (every driver
+with a load must be annotated) and reads each written SDC into its own mode.
+Any warning of OpenSTA while reading fails the check. ``FRE_HANDOFF_CHECK``
+points it at another folder.
+
+``make handoff-check-bad`` runs the same check on a copy in ``$TMPDIR`` with
+the top's GDS and one slice SPEF cut in half, the slice LEF removed, and
+the bad input of ``tests/cases/handoff`` (a constraint on a port the slice
+does not have) added to the slice's shift SDC. It passes only when the
+check fails.
+
+Placing the block
+-----------------
+
+The block is 442.800 x 341.280 um. It routes signals up to M7, and M8 and M9
+carry its grid. The four slices stand in a row along the north edge, each
+97.632 x 192.780 um in orientation N, with channels of 9.936 um:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - slice
-     - top
-   * - GDS (fakeram macros as empty cells)
-     - ``fre_slice.gds``
-     - ``fre_top.gds``, with the slice's layout merged in
-   * - LEF, Liberty (slow, typical, fast)
-     - ``fre_slice.lef``, ``fre_slice_*.lib``
-     - ``fre_top.lef``, ``fre_top_*.lib``
-   * - final netlist, SPEF
-     - ``fre_slice.v``, ``fre_slice.spef``
-     - ``fre_top.v``, ``fre_top.spef``
-   * - SDC by mode
-     - ``fre_slice_*.sdc`` with ``fre_slice.sdc``
-     - ``fre_top_*.sdc`` with ``fre_top.sdc``
-   * - power intent
-     - in the top's file
-     - ``fre_top.upf``
-   * - pin order
-     - south edge by interface (``flow/scripts/pins_slice.tcl``)
-     - ``pin_order.txt``
+   * - instance
+     - lower left corner (um)
+   * - ``u_slice0``
+     - (11.040, 147.420)
+   * - ``u_slice1``
+     - (118.608, 147.420)
+   * - ``u_slice2``
+     - (226.176, 147.420)
+   * - ``u_slice3``
+     - (333.744, 147.420)
+
+The top's own logic and its eight buffer macros fill the 146 um band along
+the south edge. The ports are placed from the pin order file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - ports
+   * - south, middle
+     - 631 on M5, three tracks apart
+     - ``clk``, ``rst_n`` and both streams in lane order, ingress and egress
+       byte lanes interleaved (in byte 0, out byte 0, in byte 1 and so on),
+       with the sideband at the lane-0 end
+   * - west, from 20 um above the south edge
+     - 79 on M4
+     - register port, ``pwr_off_req``, ``pwr_off_ack``
+   * - east, from 20 um above the south edge
+     - 34 on M4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The packet pipeline should meet the south edge in that order. Every stream
+input and output goes straight to or from a flop at the pins.
+
+Supplies and bumps
+------------------
+
+The block has three supplies. ``VDD`` is the always-on rail of the top,
+``VDD_SW`` the switched rail of the four slices, and ``VSS`` the shared
+ground, joined in metal. All three run as interleaved M9 straps over the
+whole die, which are the LEF's supply pins, and the chip connects its bumps
+to them. Each slice has its own grid (M5 and M6 straps, pins on M6), which
+the top's M8 and M9 feed from the ``VDD_SW`` bumps above it.
+
+The bump array has a 50 um pitch with 16 um pads, centred on the die, which
+gives 63 sites on 7 rows of 9. Ground takes every other site in a
+checkerboard, and of the supply sites those over the slice row take
+``VDD_SW`` and the rest ``VDD``: 31 ``VSS``, 18 ``VDD_SW`` and 14 ``VDD``.
+``flow/scripts/bumps_top.tcl`` derives the sites from the placed top, and
+``signoff/fre_top_power.toml`` holds them as sign-off's supply points. The
+chip's bumps must land on the same sites, or the drop must be analysed
+again.
+
+Sign-off's static drop at 1.25 times the peak workload is limited to 3% in
+all, shared as 0.4% in the slice and 2.0% in the top, since the levels'
+drops add. At the sign-off workload the slice drops 0.23% (run
+``slice-final-4``) and the top 0.95% on ``VDD``, 1.06% on ``VDD_SW`` and
+0.92% on ``VSS`` (run ``top-final-8``). These figures rest on the SRAM power
+that the requirements state, so they are estimates.
 
 Clocks and resets
 -----------------
 
-``clk`` is the 900 MHz core clock and ``reg_clk`` the 250 MHz register clock.
-They are asynchronous to each other, and every crossing is inside the block.
-Both resets are active low and may be asserted asynchronously. ``rst_n`` must
-be low for at least 4 cycles of ``clk``, and ``reg_rst_n`` for at least 4
-cycles of ``reg_clk``, with both clocks running. In scan test ``test_mode``
-passes both resets straight through their synchronizers.
+``clk`` is the 900 MHz core clock (SDC clock ``core_clk``) and ``reg_clk``
+the 250 MHz register clock. They are asynchronous to each other, and every
+crossing is inside the block. Each slice builds its own clock tree from its
+``clk`` pin, and the top balances the slices' clock pins against its own
+registers.
+
+Both resets are active low, may be asserted asynchronously, and are released
+through a synchronizer in their own domain. They need both clocks running
+for their minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - the ingress, buffer, dispatch, slices (through their resets), egress,
+       registers and counters. The power sequencer goes to its off state
+     - the register port and its crossing
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk`` (16 ns)
+     - the register port and both sides of its crossing
+     - the registers and everything in the core
+
+``in_ready``, ``out_valid`` and ``reg_ack`` fall in the cycle in which their
+domain's reset is asserted, so no transfer completes while the logic behind
+a port is in reset. After ``rst_n`` the ingress takes its first beat once
+``in_ready`` rises, at most 16 cycles after the release.
 
 Timing budgets
 --------------
 
 The port budgets count from the mean clock arrival at the block's port
-registers. Every stream input and output goes straight to or from a flop.
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -71,51 +250,148 @@ registers. Every stream input and output goes straight to or from a flop.
      - 1.6 ns of the 4 ns ``reg_clk`` period
      - 5 fF
    * - ``pwr_off_req``
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside (wire bounded to 1111 ps)
      -
-   * - ``pwr_off_ack``, ``test_mode``, ``scan_*``
-     - 500 ps in functional modes, 3 ns in scan shift
+   * - ``pwr_off_ack``
+     - 500 ps
+     - 5 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 100 ps in ``func`` and ``slices_off`` (static there), 3 ns in
+       ``shift``
+     -
+   * - ``scan_out``
+     - 500 ps in ``func`` and ``slices_off``, 3 ns in ``shift``
      - 5 fF
    * - every input
      - driven by a ``BUFx2_ASAP7_75t_L``
      -
 
-Power
------
+``scan_out[4]`` is timed against ``reg_clk`` and the other ``scan_out``
+ports against ``core_clk``.
 
-The block has three supplies. ``VDD`` is the always-on rail of the top,
-``VDD_SW`` the switched rail of the four slices, and ``VSS`` the shared
-ground, joined in metal. M8 and M9 carry all three. The chip's bump array has
-a 50 um pitch, with ``VDD_SW`` supply bumps over the slice row, ``VDD``
-elsewhere and ``VSS`` interleaved everywhere.
+Slice pin limits
+----------------
 
-The board may switch ``VDD_SW`` off only while ``pwr_off_ack`` is high, and
-must lower ``pwr_off_req`` only once the rail is good again. The block then
-raises and lowers ``pwr_off_ack`` by the four-phase handshake of the
-interface specification. While the slices are off every fragment is punted
-with reason ``POWER``, and the engine keeps forwarding.
+The slice pins are driven and loaded only by the top, inside the block, so
+the chip sees them only when it times the block flat or reuses the slice.
+The slice's timing views carry the limits of the slice's own cells at its
+pins, so that the top's repair and its sign-off hold the top's nets to them.
+Each input gets the tightest ``max_transition`` of the cell pins it reaches
+(a port buffer, and on some inputs a hold delay cell), and each output the
+``max_capacitance`` of its port buffer less the slice's own wire and pin
+load on that net. The views are written by ``flow/scripts/views.tcl``, and
+the figures below come from it on the final slice layout of run
+slice-final-4. The Liberty files in the hand-off hold the figures of the
+delivered layout.
 
-Floorplan
----------
+.. list-table::
+   :header-rows: 1
 
-The four slices stand in a row across the north of the block, and the top's
-logic and the eight buffer macros fill a band along the south edge. The stream
-ports sit in the middle of the south edge in lane order, ingress and egress
-byte lanes interleaved (in byte 0, out byte 0, in byte 1 and so on), with the
-sideband at the lane-0 end. The register and power ports sit on the west edge
-and the test ports on the east edge. The pin order becomes a committed file at
-RTL freeze.
+   * - slice pins
+     - limit at SS, TT and FF
+   * - every input (``clk``, ``rst_n``, ``dsp_*``, ``cpl_credit``,
+       ``tick``, ``timeout_ticks``, ``pressure``, ``expire_all``,
+       ``test_mode``, ``scan_en``, ``scan_in``)
+     - max_transition 320 ps
+   * - outputs, 197 of 206
+     - max_capacitance 86 to 92 fF (median 91.9 fF)
+   * - outputs with the longest wire inside the slice: ``cpl_desc[107]``,
+       ``slice_ready``, ``cpl_desc[106]``, ``cpl_desc[110]``, ``cpl_valid``,
+       ``cpl_desc[92]``, ``scan_out[3]``, ``cpl_desc[5]``, ``slice_idle``
+     - max_capacitance 70.6 to 85.0 fF
+
+Before the limits were added the top drove the slices' ``scan_in`` and
+``timeout_ticks`` pins with up to 1.68 ns of slew, which neither its repair
+nor its sign-off saw and which failed flat timing at SS in the functional
+modes (runs top-final-8 and slice-final-4).
+
+Power sequence
+--------------
+
+The board switches ``VDD_SW`` off in wired-only deployments. ``pwr_off_req``
+and ``pwr_off_ack`` form a four-phase handshake with the chip's power
+manager, and the block needs no power switch of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at the ports
+     - inside the block
+   * - 1
+     - the power manager raises ``pwr_off_req`` while ``pwr_off_ack`` is low
+     - new fragments are punted with reason ``POWER``, queued descriptors
+       still reach their slices, and every stored slot is expired with
+       reason ``POWER``
+   * - 2
+     - the block raises ``pwr_off_ack``
+     - the slices are empty, the clamps are on and the slice resets are
+       asserted
+   * - 3
+     - the board switches ``VDD_SW`` off, only while ``pwr_off_ack`` is high
+     - every fragment is punted with reason ``POWER``, and the engine keeps
+       forwarding
+   * - 4
+     - the board switches ``VDD_SW`` on, and once the rail is good the power
+       manager lowers ``pwr_off_req``
+     - the slice resets are held for 16 cycles, the clamps release and every
+       slice clears its slots (about 70 cycles)
+   * - 5
+     - the block lowers ``pwr_off_ack``
+     - fragments go to the slices again. ``pwr_off_req`` may rise again
+
+A sequence once started runs to its end, so a request that falls during the
+drain gives a full power-up after it, and ``pwr_off_ack`` then rises and
+falls. A board that boots with the slice rail off holds ``pwr_off_req`` high
+through the release of ``rst_n``. The block then stays off and raises
+``pwr_off_ack`` without a drain, and never unclamps an unpowered slice.
+
+The clamps are ordinary AND and OR gates of the top on ``VDD``, which hold
+every slice output at its idle value (0, and 1 on ``slice_idle``). No level
+shifters are needed, since both rails run at the same voltage, and nothing
+is retained, since the drain empties the slices first.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. The block has
-16 scan chains on ``scan_in`` and ``scan_out``, and chains 4s to 4s + 3
-pass through slice s. The chains are stitched after placement; each
-``scan_out`` is gated by ``scan_en`` and reads 0 whenever ``scan_en`` is low.
-The test inputs are static in functional operation and carry no budget
-there; in shift (10 ns) each has 3 ns. ``scan_out[4]`` ends on the register
-port's ``reg_clk`` flops and is timed against ``reg_clk``; the others against
-``clk``. The tester pulses ``clk`` and ``reg_clk`` from one source in shift.
-Capture is not timed: the ``reg_clk`` tree is about 0.5 ns earlier than the
-``clk`` tree, so a capture pulse must reach the two domains apart.
+16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` of 1,079 or 1,080
+flops, and chains 4s to 4s + 3 pass through slice s, so ``VDD_SW`` must be
+on for every scan test. ``fre_top_scan.txt`` lists each chain with its
+ports, length, clock domains and lockup latch, and the shift and capture
+settings.
+
+Shift holds ``test_mode`` and ``scan_en`` high and pulses ``clk`` and
+``reg_clk`` together from one source at 10 ns. ``test_mode`` passes both
+resets straight through their synchronizers and holds the clamps off. Chain
+4 ends on the register port's 62 ``reg_clk`` flops behind a ``DLLx1`` lockup
+latch clocked by ``core_clk``, and no chain passes from ``reg_clk`` back into
+``core_clk``. Every scan flop has an inverted output, so a chain of odd
+length inverts its data. Each ``scan_out`` is gated by ``scan_en`` and reads
+0 whenever ``scan_en`` is low.
+
+Capture must pulse ``core_clk`` and ``reg_clk`` apart, never in one common
+pulse. The ``reg_clk`` tree reaches its registers about 0.5 ns earlier than
+the ``core_clk`` tree (64 ps against 538 ps at SS in run ``top-final-8``),
+and hold from ``reg_clk`` into ``core_clk`` is not met under one pulse.
+Capture is not a timed mode of the block.
+
+Estimates and open items
+------------------------
+
+The SRAMs are the kit's fakeram macros, with abstract LEF, typical-only
+Liberty and no layout. Every timing figure on a path through an SRAM rests
+on that typical view, which carries a 10% derate instead of the 5% of the
+other cells, and the SRAM power is the figure that the requirements state
+(3 mW per 64x256, 6 mW per 256x256 and 1.5 mW per 256x32 macro). The power
+and the drop are therefore estimates, and so are the top's 122.8 mW at TT on
+the workload (106.7 mW of it in the macros, run ``top-final-8``) and the
+slices' 19.2 mW each (run ``slice-final-4``).
+
+What is still open, each with its reason in ``signoff/pending``:
+
+- ``port_buffers`` at the top's sign-off, on 13 ``scan_out`` ports.
+- Flat timing of both levels at SS in ``func`` and ``slices_off``, from the
+  slew into the slices' ``scan_in`` and ``timeout_ticks`` pins (see Slice pin
+  limits).
+- The power-cycle bench does not run on the flat final netlists.

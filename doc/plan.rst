@@ -408,12 +408,16 @@ them. The four data macros stand two on either side of that datapath with every
 pin edge towards it, each with its next-pointer macro stacked above it in
 the same orientation. The inner two face the 100 um datapath column
 directly, and each outer one faces a 30 um channel of its own, whose buses
-cross the inner macro on M5 to M7. A first layout turned each pair to face
+cross the inner macro on M6, the one horizontal layer above the macro that
+carries signals (about 1,300 tracks over a data macro for 523 nets). A first layout turned each pair to face
 a shared channel, so that every data bus crossed an inner macro to reach the
 datapath; global routing then needed four times the iterations and a sixth
 more wire, and lost 52 ps of setup. Each slice's clamps and dispatch registers sit below that
 slice's south edge. The top routes signals to M7, and M8 and M9 carry
-``VDD``, ``VDD_SW`` and ``VSS``. A 50 um bump array feeds them: over the slice
+``VDD``, ``VDD_SW`` and ``VSS``. Below them the band has ``VDD`` and ``VSS``
+straps on M5 (5.4 um pitch) and M6, and M7 straps of all three rails at
+10.8 um. Each macro's M4 supply rails meet the M5 straps that run over it,
+and each slice's M6 supply pins meet the M7 straps over the slice row. A 50 um bump array feeds them: over the slice
 row the supply bumps are ``VDD_SW``, elsewhere ``VDD``, with ``VSS`` bumps
 interleaved everywhere. The stream pin order is kept in
 ``flow/fre_top/pin_order.txt``, which the floorplan reads.

@@ -23,7 +23,7 @@ fre_kit_FF := BC
 # Hardened blocks inside a level, whose views come from their own hand-off folder
 fre_handoff_blocks_fre_top := fre_slice
 
-# $(1) level, $(2) variable of its ORFS configuration
+# $(1) level, $(2) hand-off folder, $(3) variable of the level's ORFS configuration
 fre_handoff_var = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) FRE_ROOT=$(FRE_ROOT) \
 	DESIGN_CONFIG=$(FRE_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FRE_HANDOFF)/work FRE_SLICE=$(2)/fre_slice \
 	print-$(3) | sed 's/^[A-Z_]*: //')
@@ -55,11 +55,12 @@ define fre_handoff_collect
 		$(FRE_HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 	cp $(FRE_HANDOFF_FROM)/signoff/$(1)/report.json $(FRE_HANDOFF)/$(1)/$(1)_signoff.json
 	python3 $(FRE_SCRIPTS)/handoff_signoff.py --level $(1) --report $(FRE_HANDOFF)/$(1)/$(1)_signoff.json \
-		--gds $(FRE_HANDOFF)/$(1)/$(1).gds --gds-input build/$(1)/results/6_final.gds \
-		--run '$(FRE_HANDOFF_RUN_$(1))' --pending $(FRE_ROOT)/signoff/pending --out $(FRE_HANDOFF)/$(1)/$(1)_signoff.txt
+		--gds $(FRE_HANDOFF)/$(1)/$(1).gds --config $(FRE_ROOT)/signoff/$(1).toml \
+		--run '$(FRE_HANDOFF_RUN_$(1))' --pending $(FRE_ROOT)/signoff/pending $(if $(filter fre_top,$(1)),--own-checks) \
+		--out $(FRE_HANDOFF)/$(1)/$(1)_signoff.txt
 
 	python3 $(FRE_SCRIPTS)/handoff_modes.py $(FRE_ROOT)/signoff/$(1).toml > $(FRE_HANDOFF)/logs/$(1).modes
-	while read mode files; do \
+	@while read mode files; do \
 		$(call fre_handoff_env,$(1),$(FRE_HANDOFF)) FRE_HANDOFF_SDC="$$files" FRE_HANDOFF_OUT=$(FRE_HANDOFF)/$(1)/$(1)_$$mode.sdc \
 		openroad -no_init -no_splash -threads $(FRE_HANDOFF_CORES) -exit $(FRE_SCRIPTS)/handoff_sdc.tcl \
 			> $(FRE_HANDOFF)/logs/$(1)_$$mode.sdc.log 2>&1 || { tail -5 $(FRE_HANDOFF)/logs/$(1)_$$mode.sdc.log; exit 1; }; \
@@ -95,20 +96,25 @@ fre_handoff_views = $(1).gds $(1).lef $(FRE_HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v
 define fre_handoff_check
 	$(PYTHON_EXE) $(FRE_SCRIPTS)/handoff_check_files.py --folder $(FRE_HANDOFF_CHECK)/$(1) --level $(1) \
 		--cells '$(fre_handoff_blocks_$(1))' $(call fre_handoff_views,$(1)) || failed=1; \
-	$(call fre_handoff_env,$(1),$(FRE_HANDOFF_CHECK)) \
-	openroad -no_init -no_splash -threads $(FRE_HANDOFF_CORES) -exit $(FRE_SCRIPTS)/handoff_check_views.tcl \
-		> $(FRE_HANDOFF_CHECK)/logs/$(1)_views.log 2>&1; \
-	grep "^handoff_check" $(FRE_HANDOFF_CHECK)/logs/$(1)_views.log; \
-	grep -q "^handoff_check: views pass" $(FRE_HANDOFF_CHECK)/logs/$(1)_views.log || \
-		{ echo "handoff_check: FAIL $(1): LEF and Liberty, see $(FRE_HANDOFF_CHECK)/logs/$(1)_views.log"; failed=1; }; \
 	for corner in $(FRE_HANDOFF_CORNERS); do \
+		$(call fre_handoff_env,$(1),$(FRE_HANDOFF_CHECK)) FRE_HANDOFF_CORNER=$$corner \
+		openroad -no_init -no_splash -threads $(FRE_HANDOFF_CORES) -exit $(FRE_SCRIPTS)/handoff_check_views.tcl \
+			> $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.views.log 2>&1; \
+		grep "^handoff_check" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.views.log; \
+		grep -q "^handoff_check: views pass" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.views.log || \
+			{ echo "handoff_check: FAIL $(1) $$corner: LEF and Liberty, see $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.views.log"; failed=1; }; \
 		$(call fre_handoff_env,$(1),$(FRE_HANDOFF_CHECK)) FRE_HANDOFF_CORNER=$$corner \
 		FRE_HANDOFF_MODES="$$(awk '{print $$1}' $(FRE_HANDOFF_CHECK)/logs/$(1).modes)" \
 		timeout 1800 sta -no_init -no_splash -threads $(FRE_HANDOFF_CORES) -exit $(FRE_SCRIPTS)/handoff_check_timing.tcl \
 			> $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log 2>&1; \
 		grep "^handoff_check" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log; \
-		grep -q "^handoff_check: timing views pass" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log || \
-			{ echo "handoff_check: FAIL $(1) $$corner: netlist, SPEF or SDC, see $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log"; failed=1; }; \
+		if grep -E "^(Warning|Error)" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log; then \
+			echo "handoff_check: FAIL $(1) $$corner: OpenSTA warned while reading"; failed=1; \
+		elif grep -q "^handoff_check: timing views read" $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log; then \
+			echo "handoff_check: timing views pass $(1) $$corner"; \
+		else \
+			echo "handoff_check: FAIL $(1) $$corner: netlist, SPEF or SDC, see $(FRE_HANDOFF_CHECK)/logs/$(1)_$$corner.timing.log"; failed=1; \
+		fi; \
 	done;
 endef
 
@@ -116,7 +122,7 @@ handoff-check:
 	mkdir -p $(FRE_HANDOFF_CHECK)/logs
 	$(foreach level,$(FRE_HANDOFF_LEVELS),python3 $(FRE_SCRIPTS)/handoff_modes.py $(FRE_ROOT)/signoff/$(level).toml \
 		> $(FRE_HANDOFF_CHECK)/logs/$(level).modes &&) true
-	failed=0; \
+	@failed=0; \
 	$(call fre_handoff_check,fre_slice) \
 	$(call fre_handoff_check,fre_top) \
 	if [ $$failed = 0 ]; then echo "handoff_check: PASS $(FRE_HANDOFF_CHECK)"; else echo "handoff_check: FAIL $(FRE_HANDOFF_CHECK)"; fi; \

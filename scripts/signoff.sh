@@ -55,6 +55,9 @@ step flat_timing make --no-print-directory flat-timing
 step power_cycle make --no-print-directory power-cycle
 step sram_power make --no-print-directory check-sram-power
 
+# Hand-off views of both levels, each read back by the tool that uses it
+step handoff make --no-print-directory handoff handoff-check
+
 echo "failed: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
