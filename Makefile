@@ -51,14 +51,18 @@ scan-shift:
 	python3 scripts/scan_shift.py --chains build/fre_top/reports/scan_chains.txt \
 		build/fre_top/results/$(SCAN_STAGE).v build/fre_slice/results/$(SCAN_STAGE).v
 
-# Power cycle with the slice outputs unknown while off, on the RTL or on
-# the netlists of a stage, with its two bad inputs and the UPF read back
+# Power cycle with the slice outputs and state unknown while off, on the RTL and on the
+# netlists of a stage, each with the bad inputs of tests/cases/powercycle, and the UPF read back
 POWER_STAGE ?= 6_final
+POWER_TOP ?= build/fre_top/results/$(POWER_STAGE).v
+POWER_SLICE ?= build/fre_slice/results/$(POWER_STAGE).v
+POWER_SLICE_LEF ?= build/fre_slice/results/fre_slice.lef
 power-cycle:
 	scripts/powercycle/run rtl
 	scripts/powercycle/run faults
-	scripts/powercycle/run netlist build/fre_top/results/$(POWER_STAGE).v build/fre_slice/results/$(POWER_STAGE).v
-	scripts/powercycle/run upf build/fre_top/results/$(POWER_STAGE).v build/fre_slice/results/fre_slice.lef
+	scripts/powercycle/run netlist $(POWER_TOP) $(POWER_SLICE)
+	scripts/powercycle/run faults $(POWER_TOP) $(POWER_SLICE)
+	scripts/powercycle/run upf $(POWER_TOP) $(POWER_SLICE_LEF)
 
 # Layout pictures of the routed levels for runs/img (committed, made by this target)
 FRE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef

@@ -40,7 +40,7 @@ FRE_FLOORPLAN_SCRIPTS := scan_swap.tcl rc.tcl
 FRE_PLACE_SCRIPTS := rc.tcl supplies.tcl place_report.tcl scan_stitch.tcl
 FRE_CTS_SCRIPTS := rc.tcl cts_pre.tcl cts_post.tcl
 # Scripts of one level only
-fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl
+fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl iso_nets.tcl
 fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
 # The database that the top's finish step reads: the ECO's (see below)
 fre_top_ROUTED := 5_4_eco.odb
@@ -80,7 +80,7 @@ $(2)-floorplan: $$($(2)_RESULTS)/2_floorplan.odb
 
 # global placement
 $(FRE_STAMPS)/$(1).gpl: $$($(2)_RESULTS)/2_floorplan.odb FORCE
-	$$(call fre_stamp,$(1),place,$$< $$($(2)_RESULTS)/2_floorplan.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_PLACE_SCRIPTS)))
+	$$(call fre_stamp,$(1),place,$$< $$($(2)_RESULTS)/2_floorplan.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_PLACE_SCRIPTS) $($(1)_PLACE_SCRIPTS)))
 $$($(2)_RESULTS)/3_3_place_gp.odb: $(FRE_STAMPS)/$(1).gpl
 	$$(call fre_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 .PHONY: $(2)-gpl

@@ -22,6 +22,9 @@ module fre_powercycle_tb;
   localparam int STATE_OFF = 0;
   localparam int STATE_ON = 2;
 
+  // 32 KB of 32-byte cells
+  localparam int BUFFER_CELLS = 1024;
+
   // TICKS 4 at PRESCALE 0 expires a slot within about 1536 cycles of its last fragment
   localparam bit [31:0] TIMEOUT_VALUE = 32'h00040000;
 
@@ -51,9 +54,10 @@ module fre_powercycle_tb;
   int cycles_on = 3000;
   int cycles_off = 1500;
   int watchdog_cycles = 200000;
+  int max_errors = 200;
   string fault = "none";
-  bit skip_clamps = 1'b0;
   bit drop_fragment = 1'b0;
+  bit keep_state = 1'b0;
 
   // Ports
   logic         clk = 1'b0;
@@ -163,10 +167,14 @@ module fre_powercycle_tb;
   task automatic note_error(inout int kind_count);
     errors++;
     kind_count++;
-    if (errors >= 200) begin
+  endtask
+
+  // The run stops at the next falling edge, once every count has been written back
+  always @(negedge clk) begin
+    if (errors >= max_errors) begin
       finish_run();
     end
-  endtask
+  end
 
   // Random streams, one for traffic and one for the egress ready
   logic [31:0] traffic_state;
@@ -395,6 +403,7 @@ module fre_powercycle_tb;
   bit rail_off = 1'b0;
   bit backpressure = 1'b0;
   bit check_unknown = 1'b0;
+  int window_accepted = 0;
 
   // A fragment counts once its final beat is taken
   task automatic accept(input int serial);
@@ -410,6 +419,7 @@ module fre_powercycle_tb;
       fragment_rule[serial] = RULE_LENGTH;
     end else if (power_window) begin
       fragment_rule[serial] = RULE_POWER;
+      window_accepted++;
     end
   endtask
 
@@ -746,30 +756,19 @@ module fre_powercycle_tb;
     end
   end
 
-  // Clamps and slice resets while the slices are unpowered
-  task automatic check_clamp(input int slice, input logic reset_n, input logic [204:0] low, input logic high);
-    if (rail_off && reset_n !== 1'b0) begin
-      $display("[%0d] ERROR clamp: slice %0d reset released while its rail is off", cycle, slice);
-      note_error(clamp_errors);
-    end
-    if (reset_n === 1'b0 && (low !== '0 || high !== 1'b1)) begin
+  // Slice resets while the rail is off
+  always @(negedge clk) begin
+    if (check_unknown && rail_off
+        && {dut.u_slice3.rst_n, dut.u_slice2.rst_n, dut.u_slice1.rst_n, dut.u_slice0.rst_n} !== 4'b0000) begin
       if (clamp_errors < 8) begin
-        $display("[%0d] ERROR clamp: slice %0d outputs not at their idle values during slice reset", cycle, slice);
+        $display("[%0d] ERROR clamp: a slice reset is released while the rail is off", cycle);
       end
       note_error(clamp_errors);
     end
-  endtask
-
-  always @(negedge clk) begin
-    if (check_unknown) begin
-      check_clamp(0, dut.u_slice0.rst_n, dut.u_iso0.lo_out, dut.u_iso0.hi_out);
-      check_clamp(1, dut.u_slice1.rst_n, dut.u_iso1.lo_out, dut.u_iso1.hi_out);
-      check_clamp(2, dut.u_slice2.rst_n, dut.u_iso2.lo_out, dut.u_iso2.hi_out);
-      check_clamp(3, dut.u_slice3.rst_n, dut.u_iso3.lo_out, dut.u_iso3.hi_out);
-    end
   end
 
-  // Slice rail: every slice output goes unknown, and so do the clamps when they are skipped
+  // Slice rail off: every output pin of every slice goes unknown. Only the clamps can then keep
+  // the top known, and the bad inputs with a clamp taken out show that the forces reach them.
   `define SLICE_RAIL_OFF(slice) \
     force slice.scan_out = {4{1'bx}}; \
     force slice.dsp_credit = 1'bx; \
@@ -798,52 +797,31 @@ module fre_powercycle_tb;
     release slice.slice_ready; \
     release slice.slice_idle;
 
-  // Slice macros lose their rows with the rail, and the clearing sweep must rewrite them
-  int unknown_rows;
+  // Every flop, latch, clock gate and macro of the four slices, listed by the run script from
+  // the RTL or netlist under test: lose_slice_state, slice_state_kept and slice_rows_unknown
+  `include "fre_powercycle_state.vh"
 
-  `define RAM_VISIT(ram) \
-    for (int row = 0; row < 64; row++) begin \
-      if (lose) ram.mem[row] = {256{1'bx}}; \
-      else if ($isunknown(ram.mem[row])) unknown_rows++; \
+  // A real power-down loses all slice state, so every element in the list is made unknown. In a
+  // netlist this uses the kit's own X path: a cell model's state goes unknown on any change of
+  // its timing-check notifier, which Icarus never drives, so each loss flips the phase. RTL regs
+  // and macro rows are written unknown directly. The slices keep running in simulation while the
+  // rail is off, so the state is lost again as the rail comes back, and each time every flop
+  // must read unknown unless its own reset or set is asserted.
+  logic loss_phase = 1'b0;
+
+  task automatic lose_state(input string step);
+    int kept;
+    @(negedge clk);
+    loss_phase = !loss_phase;
+    if (!keep_state) begin
+      lose_slice_state(loss_phase);
     end
-
-  task automatic visit_slice_rams(input bit lose);
-    unknown_rows = 0;
-`ifdef NETLIST
-    `RAM_VISIT(dut.u_slice0.\g_bank[0].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice0.\g_bank[0].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice0.\g_bank[1].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice0.\g_bank[1].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice1.\g_bank[0].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice1.\g_bank[0].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice1.\g_bank[1].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice1.\g_bank[1].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice2.\g_bank[0].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice2.\g_bank[0].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice2.\g_bank[1].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice2.\g_bank[1].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice3.\g_bank[0].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice3.\g_bank[0].u_bank .u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice3.\g_bank[1].u_bank .u_header.u_ram)
-    `RAM_VISIT(dut.u_slice3.\g_bank[1].u_bank .u_cover.u_ram)
-`else
-    `RAM_VISIT(dut.u_slice0.g_bank[0].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice0.g_bank[0].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice0.g_bank[1].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice0.g_bank[1].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice1.g_bank[0].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice1.g_bank[0].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice1.g_bank[1].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice1.g_bank[1].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice2.g_bank[0].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice2.g_bank[0].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice2.g_bank[1].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice2.g_bank[1].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice3.g_bank[0].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice3.g_bank[0].u_bank.u_cover.u_ram)
-    `RAM_VISIT(dut.u_slice3.g_bank[1].u_bank.u_header.u_ram)
-    `RAM_VISIT(dut.u_slice3.g_bank[1].u_bank.u_cover.u_ram)
-`endif
+    #1;
+    kept = slice_state_kept();
+    if (kept != 0) begin
+      $display("[%0d] ERROR bench: %0d slice flops still known %s", cycle, kept, step);
+      note_error(board_errors);
+    end
   endtask
 
   task automatic switch_rail_off;
@@ -851,44 +829,17 @@ module fre_powercycle_tb;
     `SLICE_RAIL_OFF(dut.u_slice1)
     `SLICE_RAIL_OFF(dut.u_slice2)
     `SLICE_RAIL_OFF(dut.u_slice3)
-    if (skip_clamps) begin
-      force dut.u_iso0.lo_out = {205{1'bx}};
-      force dut.u_iso0.hi_out = 1'bx;
-      force dut.u_iso1.lo_out = {205{1'bx}};
-      force dut.u_iso1.hi_out = 1'bx;
-      force dut.u_iso2.lo_out = {205{1'bx}};
-      force dut.u_iso2.hi_out = 1'bx;
-      force dut.u_iso3.lo_out = {205{1'bx}};
-      force dut.u_iso3.hi_out = 1'bx;
-    end
-    visit_slice_rams(1'b1);
     rail_off = 1'b1;
-
-    // The forces must reach the clamp inputs on the top side
-    #1;
-    if (dut.u_iso0.lo_in !== {205{1'bx}} || dut.u_iso1.hi_in !== 1'bx
-        || dut.u_iso2.lo_in !== {205{1'bx}} || dut.u_iso3.hi_in !== 1'bx) begin
-      $display("[%0d] ERROR bench: the unknown slice outputs do not reach the clamps", cycle);
-      note_error(clamp_errors);
-    end
+    lose_state("after the rail went off");
   endtask
 
   task automatic switch_rail_on;
-    rail_off = 1'b0;
+    lose_state("as the rail came back");
     `SLICE_RAIL_ON(dut.u_slice0)
     `SLICE_RAIL_ON(dut.u_slice1)
     `SLICE_RAIL_ON(dut.u_slice2)
     `SLICE_RAIL_ON(dut.u_slice3)
-    if (skip_clamps) begin
-      release dut.u_iso0.lo_out;
-      release dut.u_iso0.hi_out;
-      release dut.u_iso1.lo_out;
-      release dut.u_iso1.hi_out;
-      release dut.u_iso2.lo_out;
-      release dut.u_iso2.hi_out;
-      release dut.u_iso3.lo_out;
-      release dut.u_iso3.hi_out;
-    end
+    rail_off = 1'b0;
   endtask
 
   // Register port
@@ -936,10 +887,11 @@ module fre_powercycle_tb;
   task automatic expect_status(input int state, input bit clamps, input bit acknowledge, input string step);
     logic [31:0] status;
     register_read(ADDR_STATUS, status);
+    // Slices ready reads the clamped slice_ready, so it is 0 while the clamps are on
     if (status[2:0] !== state || status[3] !== clamps || status[4] !== acknowledge
-        || (state == STATE_ON && status[11:8] !== 4'hF)) begin
-      $display("[%0d] ERROR board: STATUS 0x%08h %s (expected state %0d, clamps %0d, ack %0d)",
-               cycle, status, step, state, clamps, acknowledge);
+        || (state == STATE_ON && status[11:8] !== 4'hF) || (clamps && status[11:8] !== 4'h0)) begin
+      $display("[%0d] ERROR board: STATUS 0x%08h %s (expected state %0d, clamps %0d, ack %0d, slices ready %0h)",
+               cycle, status, step, state, clamps, acknowledge, clamps ? 4'h0 : 4'hF);
       note_error(board_errors);
     end
   endtask
@@ -963,8 +915,12 @@ module fre_powercycle_tb;
     end
   endtask
 
+  // Traffic must reassemble again after each power cycle
+  int frames_after_power_up = 0;
+
   task automatic power_cycle(input int round);
     int request_cycle;
+    int accepted_before;
 
     // Drain under traffic
     @(posedge clk);
@@ -973,16 +929,20 @@ module fre_powercycle_tb;
     $display("[%0d] power cycle %0d: pwr_off_req high", cycle, round);
     wait_cycles(POWER_MARGIN);
     power_window = 1'b1;
+    accepted_before = window_accepted;
     wait_acknowledge(1'b1, 50000, "pwr_off_req rose");
     $display("[%0d] power cycle %0d: pwr_off_ack high after %0d cycles", cycle, round, cycle - request_cycle);
     expect_status(STATE_OFF, 1'b1, 1'b1, "after pwr_off_ack rose");
 
     // Rail off under traffic
     switch_rail_off();
-    $display("[%0d] power cycle %0d: slice rail off, %0d fragments outstanding", cycle, round, outstanding);
-    wait_cycles(cycles_off);
+    $display("[%0d] power cycle %0d: slice rail off, %0d slice state elements lost, %0d fragments outstanding",
+             cycle, round, SLICE_STATE_ELEMENTS, outstanding);
+    wait_cycles(cycles_off / 2);
+    expect_status(STATE_OFF, 1'b1, 1'b1, "with the rail off");
+    wait_cycles(cycles_off - cycles_off / 2);
     switch_rail_on();
-    $display("[%0d] power cycle %0d: slice rail good", cycle, round);
+    $display("[%0d] power cycle %0d: slice rail good, slice state lost again", cycle, round);
     wait_cycles(8);
 
     // Power-up and clearing sweep
@@ -991,11 +951,25 @@ module fre_powercycle_tb;
     power_window = 1'b0;
     request_cycle = cycle;
     wait_acknowledge(1'b0, 2000, "pwr_off_req fell");
-    $display("[%0d] power cycle %0d: pwr_off_ack low after %0d cycles", cycle, round, cycle - request_cycle);
+    $display("[%0d] power cycle %0d: pwr_off_ack low after %0d cycles, %0d fragments taken since the request",
+             cycle, round, cycle - request_cycle, window_accepted - accepted_before);
     expect_status(STATE_ON, 1'b0, 1'b0, "after pwr_off_ack fell");
-    visit_slice_rams(1'b0);
-    if (unknown_rows != 0) begin
-      $display("[%0d] ERROR board: %0d slice macro rows still unknown after the clearing sweep", cycle, unknown_rows);
+    if (slice_rows_unknown() != 0) begin
+      $display("[%0d] ERROR board: %0d slice macro rows still unknown after the clearing sweep",
+               cycle, slice_rows_unknown());
+      note_error(board_errors);
+    end
+    if (window_accepted == accepted_before) begin
+      $display("[%0d] ERROR bench: no fragment taken while the slices were off", cycle);
+      note_error(board_errors);
+    end
+    frames_after_power_up = frames_seen;
+  endtask
+
+  // Reassembly after the last power-up
+  task automatic expect_frames(input string step);
+    if (frames_seen == frames_after_power_up) begin
+      $display("[%0d] ERROR board: no frame reassembled %s", cycle, step);
       note_error(board_errors);
     end
   endtask
@@ -1043,9 +1017,10 @@ module fre_powercycle_tb;
     void'($value$plusargs("off=%d", cycles_off));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("fault=%s", fault));
-    skip_clamps = (fault == "skip_clamps");
+    void'($value$plusargs("max_errors=%d", max_errors));
     drop_fragment = (fault == "drop_fragment");
-    if (fault != "none" && !skip_clamps && !drop_fragment) begin
+    keep_state = (fault == "keep_state");
+    if (fault != "none" && !drop_fragment && !keep_state) begin
       $display("ERROR bench: unknown fault %s", fault);
       $fatal(1, "bad plusarg");
     end
@@ -1097,10 +1072,14 @@ module fre_powercycle_tb;
     for (int round = 1; round <= power_cycles; round++) begin
       backpressure = (round % 2 == 0);
       wait_cycles(cycles_on);
+      if (round > 1) begin
+        expect_frames($sformatf("after power cycle %0d", round - 1));
+      end
       power_cycle(round);
       backpressure = 1'b0;
     end
     wait_cycles(cycles_on);
+    expect_frames($sformatf("after power cycle %0d", power_cycles));
 
     // Every accepted fragment must leave, through the timeout at the latest
     traffic_on = 1'b0;
@@ -1130,6 +1109,15 @@ module fre_powercycle_tb;
     expect_register(ADDR_FRAMES_OUT, frames_seen, "FRAMES_OUT");
     expect_register(ADDR_PUNTS_OUT, punts_seen, "PUNTS_OUT");
     expect_register(ADDR_DROPPED_BEATS, 0, "DROPPED_BEATS");
+
+    // Every buffer cell back on the free list
+    register_read(ADDR_STATUS, value);
+    $display("free cells %0d of %0d at the end", value[26:16], BUFFER_CELLS);
+    if (value[26:16] !== BUFFER_CELLS) begin
+      $display("[%0d] ERROR board: STATUS 0x%08h, free cells %0d instead of %0d", cycle, value,
+               value[26:16], BUFFER_CELLS);
+      note_error(board_errors);
+    end
     finish_run();
   end
 

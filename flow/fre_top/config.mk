@@ -67,6 +67,9 @@ export IO_PLACER_V       = M5
 export SLEW_MARGIN       = 25
 export CAP_MARGIN        = 20
 export PLACE_DENSITY     = 0.60
+# Timing-driven global placement buffers long nets, so the nets from the
+# slice outputs to their clamps are held before it.
+export PRE_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/iso_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 # Chains are stitched by location once the cells are placed, ahead of repair,
 # and each scan_out is gated by scan_en.

@@ -232,7 +232,9 @@ note "OpenROAD wrote back $report_dir/fre_top_openroad.upf"
 
 # Clamps in the netlist against the strategies: every slice output feeds exactly one clamp of
 # its own fre_iso, a cell that its strategy maps, with B on the strategy's isolation signal.
-# An AND2 clamps low on a low enable and an OR2 clamps high on a high one.
+# An AND2 clamps low on a low enable and an OR2 clamps high on a high one. A buffer between a
+# slice output and its clamp sits on the always-on rail with a floating input while the slice
+# rail is off, so each one is a problem too. The check goes on through it to the clamp.
 proc strategy_of {pin} {
   global strategies strategy_elements strategy_excluded
   foreach name $strategies {
@@ -248,9 +250,49 @@ proc strategy_of {pin} {
   return ""
 }
 
+# A flat netlist keeps the hierarchy in escaped instance names (u_iso0\/g_lo\[5\].u_clamp)
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# The clamp enables are buffered in a placed netlist, so the enable net is followed back through
+# its buffers to the net that the strategy names
+proc enable_source {net} {
+  for {set depth 0} {$net != "NULL" && $depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# A resized or swapped clamp keeps its function, so cells compare by gate and not by drive or Vt
+proc gate_of {cell} {
+  return [regsub {x[0-9p]+(DC|f)?_ASAP7_75t_(L|SL|R)$} $cell ""]
+}
+
+proc loads_of {net driver} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load != $driver} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
 foreach slice {0 1 2 3} {
   set instance [$block findInst u_slice$slice]
   array unset clamped
+  set buffered 0
+  set resized 0
   foreach iterm [$instance getITerms] {
     if {[$iterm getIoType] != "OUTPUT" || [$iterm getNet] == "NULL"} {
       continue
@@ -262,10 +304,22 @@ foreach slice {0 1 2 3} {
       problem "u_slice$slice/$pin has no isolation strategy"
       continue
     }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load != $iterm} {
-        lappend loads $load
+    set loads [loads_of [$iterm getNet] $iterm]
+    set buffers {}
+    while {[llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      lappend buffers "[[$buffer getMaster] getName] [plain_name $buffer]"
+      set output [[$buffer findITerm Y] getNet]
+      if {$output == "NULL" || [llength $buffers] > 8} {
+        break
+      }
+      set loads [loads_of $output [$buffer findITerm Y]]
+    }
+    if {$buffers != {}} {
+      incr buffered
+      incr problems
+      if {$buffered <= 4} {
+        puts "UPF-CHECK ERROR: u_slice$slice/$pin passes [join $buffers {, }] on the always-on rail before its clamp"
       }
     }
     if {[llength $loads] != 1} {
@@ -274,23 +328,27 @@ foreach slice {0 1 2 3} {
     }
     set clamp [[lindex $loads 0] getInst]
     set cell [[$clamp getMaster] getName]
-    set enable [[$clamp findITerm B] getNet]
+    set enable_pin [$clamp findITerm B]
+    set enable [expr {$enable_pin == "NULL" ? "NULL" : [enable_source [$enable_pin getNet]]}]
     set function [expr {[string match AND2* $cell] ? "low 0" : [string match OR2* $cell] ? "high 1" : ""}]
-    if {![string match "u_iso$slice/*" [$clamp getName]]
+    if {![string match "u_iso$slice/*" [plain_name $clamp]]
         || [[[lindex $loads 0] getMTerm] getName] != "A"
-        || [lsearch -exact $strategy_cells($strategy) $cell] < 0
+        || [lsearch -exact [lmap listed $strategy_cells($strategy) {gate_of $listed}] [gate_of $cell]] < 0
         || $enable == "NULL" || [$enable getName] != $strategy_signal($strategy)
         || $function != "$strategy_sense($strategy) $strategy_clamp($strategy)"} {
-      problem "u_slice$slice/$pin reaches $cell [$clamp getName], which does not implement $strategy"
+      problem "u_slice$slice/$pin reaches $cell [plain_name $clamp], which does not implement $strategy"
       continue
     }
     incr clamped($strategy)
+    if {[lsearch -exact $strategy_cells($strategy) $cell] < 0} {
+      incr resized
+    }
   }
   set counts {}
   foreach name $strategies {
     lappend counts "[expr {[info exists clamped($name)] ? $clamped($name) : 0}] by $name"
   }
-  note "u_slice$slice outputs clamped: [join $counts {, }]"
+  note "u_slice$slice outputs clamped: [join $counts {, }], $resized by a resized clamp, $buffered through a buffer"
 }
 
 if {$problems == 0} {
