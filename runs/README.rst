@@ -252,6 +252,37 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0 (router and sign-off)
      - die 442.8 x 341.3, 38,690 cells, drop 0.95 / 1.06 / 0.92%
+   * - ``top-facing-1``
+     - 5ce1207 (``macros_top.tcl`` of d759172)
+     - fre_top
+     - global route, buffer macros MY MY | R0 R0
+     - +35.0 (flow, SS; -17.4 for ``top-final-8`` at that stage)
+     - 0
+     - +15.0 ps (flow)
+     - 0 after 3 extra iterations (12 for ``top-final-8``)
+     - not run
+     - 568,390 um of global route wire (682,035 for ``top-final-8``)
+   * - ``flat-8``
+     - 9bbc5cd (flat timing of c924442)
+     - both, flat
+     - flat timing on ``top-final-8`` and ``slice-final-4``
+     - -283.3 func SS, -8.9 func FF; shift +1041.6
+     -
+     - +3.8 ps (func FF)
+     -
+     -
+     - 0 loaded drivers without parasitics
+   * - ``power-cycle-8``
+     - c924442
+     - both, netlists
+     - power-cycle simulation on the final netlists of ``top-final-8`` and
+       ``slice-final-4``
+     - passes (691 fragments, 161 punted for power)
+     -
+     -
+     -
+     -
+     - UPF read-back: 336 slice outputs buffered ahead of their clamp
 
 Records
 -------
@@ -275,6 +306,12 @@ Records
 - Second layout of the top: the fixes for the first sign-off's misses, the
   two ECOs on the routed top and why the first was dropped, the sign-off run
   and flat timing
+- Buffer macros facing the datapath: both macro arrangements of the top at
+  placement and global route, with pictures
+- Flat timing: the annotation check, the sign-off SDC lists and the flat
+  against the hierarchical slacks of ``top-final-8``
+- Power-cycle simulation: the bench on the RTL and every netlist, its bad
+  inputs, and the clamp buffers that its UPF read-back found
 
 The pictures in ``img/`` are made by ``make pictures`` from the routed
 databases (``flow/scripts/picture.py``); the ``_place`` ones came from the
