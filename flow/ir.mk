@@ -94,3 +94,31 @@ check-sram-power:
 		--config signoff/fre_slice_sram_power.toml
 	python3 $(FRE_SCRIPTS)/sram_power.py check --report $(FRE_BUILD)/signoff/fre_top/power/instances.tsv \
 		--config signoff/fre_top_sram_power.toml
+
+# Drop at 1.25 times the workload on the final databases, from sign-off's own
+# ir check (signoff/*_ir125.toml, rails at 0.7 V / 1.25), with the slice's
+# drop added to the top's at each slice and a map of each rail
+FRE_IR125    := $(FRE_BUILD)/ir125
+FRE_IR125_DB ?= $(FRE_BUILD)
+FRE_IR125_LEFS := $(FRE_IR125_DB)/fre_slice/results/fre_slice.lef \
+	$(foreach size,64x256 256x256 256x32,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_$(size).lef)
+
+.PHONY: ir125 ir125-activity ir125-slice ir125-top
+
+ir125-activity:
+	python3 $(FRE_SCRIPTS)/ir_activity.py --out $(FRE_IR125)/activity \
+		--signoff $(FRE_IR125_DB)/signoff/fre_top/activity/activity.tcl $(FRE_IR125_DB)/signoff/fre_slice/activity/activity.tcl
+
+ir125-slice:
+	signoff run signoff/fre_slice_ir125.toml --only ir -j $(FRE_IR_CORES) -D database=$(FRE_IR125_DB) \
+		--out $(FRE_IR125)/fre_slice -v
+
+ir125-top:
+	signoff run signoff/fre_top_ir125.toml --only ir -j $(FRE_IR_CORES) -D database=$(FRE_IR125_DB) \
+		--out $(FRE_IR125)/fre_top -v
+
+# The maps in runs/img are committed, made by this target.
+ir125: ir125-activity ir125-slice ir125-top
+	python3 $(FRE_SCRIPTS)/ir_levels.py --top $(FRE_IR125)/fre_top --slice $(FRE_IR125)/fre_slice \
+		--top-base $(FRE_IR125_DB)/signoff/fre_top --slice-base $(FRE_IR125_DB)/signoff/fre_slice \
+		--lef $(FRE_IR125_LEFS) --png runs/img --table $(FRE_IR125)/figures.csv

@@ -283,6 +283,17 @@ only, so every slack here that crosses an SRAM is an estimate.
      -
      -
      - UPF read-back: 336 slice outputs buffered ahead of their clamp
+   * - ``ir-final-1``
+     - 4c6c031
+     - both
+     - static drop at 1.25 times the workload on ``top-final-8`` and
+       ``slice-final-4`` (sign-off's ir check)
+     - not timed
+     -
+     -
+     -
+     -
+     - bump to cell 1.19% VDD, 1.62% VDD_SW, 1.33% VSS (estimates)
 
 Records
 -------
@@ -312,6 +323,9 @@ Records
   against the hierarchical slacks of ``top-final-8``
 - Power-cycle simulation: the bench on the RTL and every netlist, its bad
   inputs, and the clamp buffers that its UPF read-back found
+- Static drop at 1.25 times the peak workload: the workload's activity,
+  both levels' drop and their sum along each rail, where the macros draw
+  their current
 
 The pictures in ``img/`` are made by ``make pictures`` from the routed
 databases (``flow/scripts/picture.py``); the ``_place`` ones came from the

@@ -54,6 +54,7 @@ step reset_xcheck make --no-print-directory xcheck XCHECK_STAGE=6_final
 step flat_timing make --no-print-directory flat-timing
 step power_cycle make --no-print-directory power-cycle
 step sram_power make --no-print-directory check-sram-power
+step drop_125 make --no-print-directory ir125
 
 # Hand-off views of both levels, each read back by the tool that uses it
 step handoff make --no-print-directory handoff handoff-check
