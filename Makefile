@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/ir.mk
 include flow/flat.mk
 include flow/handoff.mk
+include verif/verif.mk
 
 # Testbench on the RTL at both levels
 bench:

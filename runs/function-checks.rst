@@ -129,3 +129,196 @@ The power-cycle bench (``tb/fre_powercycle_tb.sv``, ``make power-cycle``)
 passed on the RTL at a59397d (two power cycles, 1,710 fragments). It was not
 run on the final netlists of the top. The four-state reset run and the scan
 shift passed on the slice's final netlist.
+
+Survivors at the freeze
+-----------------------
+
+Four survivors of the freeze draw were taken up again: the register port's
+reset synchronizer, ``bank_busy[1]`` in the slice's idle status, and the two
+``fre_bank`` terms listed above as redundant. The buffer manager's second
+link-queue entry, which no run reached, got a directed test at the same time.
+Every new check was run once on a bad copy of the RTL outside the repository
+and failed there, while the bench before these tests passed the same copy.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+The resets run now raises a request as a reset falls and holds it through
+the reset, which lasts exactly its minimum low time. This is done for
+``rst_n``, ``reg_rst_n`` and both together, for a read of ``ID`` and a write
+of ``TIMEOUT``, with the release 0.05, 0.3, 1.2, 2.5, 3.6 and 3.95 ns after a
+``reg_clk`` edge. No ``reg_ack`` may come while the reset is low, and the
+access must then be acknowledged once, with the read data or the written
+value. A port that ignores a request raised during ``reg_rst_n`` fails it
+(``request held through reset 1 never acknowledged``).
+
+The mutant with the first synchronizer stage never reset still passes. It
+changes one thing: after each ``reg_rst_n`` but the first, the port leaves
+reset one ``reg_clk`` edge sooner, so a request waiting in the first cycle
+after the release is taken at the second edge instead of the third. The run
+prints it:
+
+::
+
+    design: a request held through   reg_rst_n is acknowledged 8 to 8 reg_clk edges after the release, 6 without a reset
+    mutant: a request held through   reg_rst_n is acknowledged 7 to 7 reg_clk edges after the release, 6 without a reset
+
+The Resets section of the Ischia-FRE interface gives ``reg_rst_n`` a minimum
+low time of 4 ``reg_clk`` cycles, which both meet with room, since the
+mutant's first stage is already high and the second is cleared
+asynchronously. For the first access it says only that it "is taken
+normally", and the Register port section says that an access takes "a few
+cycles of each clock". Neither bounds the edge at which the first request
+after the release may be taken, so an acknowledge one ``reg_clk`` cycle
+earlier meets the specification and no test can reject it without a bound
+that the specification does not give. The mutant stays a survivor. What it
+loses is the settling stage before the port's flops see the release, which
+is a matter for the reset crossing check, not for simulation.
+
+Drain against an execute cycle of bank 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power run now sends one 64-byte fragment to bank 1 of an empty engine
+and raises ``pwr_off_req`` 0 to 29 cycles after it is offered, once as a
+fragment that opens a slot and once as a frame in one fragment, each followed
+by a full power-up (60 drains). The drain thus meets the fragment at the
+ingress check, in dispatch, in the slice's input register, in the bank's read
+and execute cycles, at the write-back and as a record, and the fragment must
+leave before the slice reset. A probe bound into ``fre_slice`` outside the
+bench saw the mutant's early idle cycle inside a drain in 6 of the 60 drains.
+A power sequencer that ends the drain on one quiet sample in place of four
+loses the fragment at a delay of 0 cycles and fails the run (``fragments still
+inside after 2000 cycles``).
+
+The mutant itself passes, and no test at the ports can catch it.
+``bank_busy[1]`` is the only term that holds ``slice_idle`` low in the cycle
+after an execute cycle of bank 1 when that bank has no valid slot. The cycle
+before that has the descriptor in the input register or the queue, and the
+cycle after has either the new slot valid or the record register full, so the
+early high of ``slice_idle`` always lasts exactly one cycle between two low
+ones. ``slice_idle`` reaches no top port and no ``STATUS`` field, and the
+power sequencer ends a drain only after four quiet samples in a row, so the
+single cycle never ends one. This survivor stays, for that reason.
+
+Proofs of the two bank survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make verif`` (``verif/verif.mk``) proves both ``fre_bank`` mutants against
+the design with SymbiYosys, k-induction on ``smtbmc z3``. Each proof reads
+``rtl/fre_bank.v`` as it stands and builds the mutant's value beside it.
+The bank's macros are replaced by ``verif/sby/fre_sram_64x256_watch.v``, which
+keeps only the row of one watched slot, chosen freely and held, and returns
+free data for every other row, so the proof covers every content of the other
+rows and every slot in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what is proved
+     - environment
+     - result
+   * - ``fre_bank.v`` line 144, ``last`` at 0 in ``beyond_total | last``
+     - in every execute cycle of a fragment for the watched slot, the
+       mutant's ``contradict`` equals the design's
+     - reset, the clearing sweep's write of the row, then free operation;
+       the issue fields decoded from the descriptor as the slice does, and
+       every fragment past the ingress length checks (length 1 or more,
+       8 O + L at most 2048)
+     - PASS at depth 4, 12 s
+   * - ``fre_bank.v`` line 250, ``clear`` at 0 in the stamp write
+     - the mutant's stamps equal the design's for every valid slot, and a
+       timer sweep on the mutant's stamps makes exactly the nominations of
+       the design's sweep (pointer, level, slot and reason)
+     - free resets, operation and inputs, with the clearing sweep only
+       while the bank is empty and idle, as after each slice reset
+     - PASS at depth 4, 5 s
+
+The first proof rests on four invariants that the induction also proves: a
+row that knows its total has its last unit, ``ceil(total/8) - 1``, covered,
+for the stored row, the write-back row on its way and the row just read, and
+the bypass is taken only while the write-back is pending. Since ``contradict``
+acts only in execute cycles of fragments, and the stamps only through the
+sweep, both mutants give the slice the same behaviour as the design.
+
+Each proof has a bad input in ``tests/cases/verif``, a bounded run of the
+same check against a change that does matter (dropping the ``last &
+hit_above`` term as well, or a stamp that misses a refresh). ``make verif``
+requires a counterexample from each, and gets one at step 6 and step 5.
+Yices was not used, since it can pass a false property on wide sums. ``abc
+pdr`` was tried on the first proof and had not finished after about 30 s, so
+it is not part of the target.
+
+Second link-queue entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The backpressure run now ends with two rounds of a fill. A 2 KB frame waits
+at the egress with ``out_ready`` low while 50 open 512-byte fragments fill the
+three data macros that the walker does not address, until ``in_ready`` falls.
+``out_ready`` then pops one beat every 7 cycles in the first round and every 9
+in the second. As the walker steps off and back onto its macro, the waiting
+fragments can go only to the macro it left, and the frame's freed cells
+reopen the other macros one at a time, so two cells of one fragment land in
+one macro with the walker back on it at the next write. The open fragments
+then leave by expiry, and the bench checks their data. Faster or even pop
+rates missed the cycle. A probe bound into ``fre_bufmgr`` outside the bench
+counted 40 cycles with a second entry valid and 8 moves of it to the first
+entry, the same at seeds 1 to 4. A buffer manager that never keeps a second
+entry fails the run (``egress data byte 0 of beat 13 is 97, expected 72``).
+
+Mutants after these tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants`` on 4 cores, the same draw before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - survivors
+   * - top, before
+     - 28
+     - 20
+     - 7 (``last`` at 0), 13 (port synchronizer)
+   * - top, after
+     - 28
+     - 20
+     - 7 (proved equivalent), 13 (allowed by the specification)
+   * - slice, before
+     - 28
+     - 18
+     - 8 (``bank_busy[1]``), 18 (``record_full`` at 1), 94 (pressure
+       threshold), 110 (stamp ``clear`` at 0)
+   * - slice, after
+     - 28
+     - 18
+     - 8 (invisible at the ports), 110 (proved equivalent), 18 and 94 as
+       before
+
+Both levels pass their bars. Survivors 18 and 94 were not taken up here and
+stay as the list above describes them.
+
+``make coverage`` after these tests reaches the link queue's second entry, so
+``fre_bufmgr.v`` no longer appears among the lines not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines (bar 90%)
+     - branches (bar 90%)
+     - not reached
+   * - top
+     - 99.78% (918 of 920)
+     - 99.58% (477 of 479)
+     - ``out_from_rest`` in ``fre_egress.v``, the ``TICKS`` of 7 arm in
+       ``fre_sweep.v``
+   * - slice
+     - 100% (213 of 213)
+     - 99.22% (127 of 128)
+     - the ``TICKS`` of 7 arm in ``fre_sweep.v``
+
+The bench still passes at both levels (``make bench``, 16 of 16 and 15 of 15
+items, ``FIGURE ingress_gbps 230.42`` and ``FIGURE latency_cycles 11``).

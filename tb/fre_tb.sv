@@ -383,10 +383,13 @@ module fre_tb;
 
   int out_ready_pct;
   bit out_ready_force_low;
+  int out_ready_period;
 
   always @(posedge clk) begin
     if (out_ready_force_low) begin
       out_ready <= 1'b0;
+    end else if (out_ready_period > 0) begin
+      out_ready <= (cyc % out_ready_period) == 0;
     end else if (out_ready_pct >= 100) begin
       out_ready <= 1'b1;
     end else begin
@@ -1134,8 +1137,12 @@ module fre_tb;
   bit          reg_rst_fell;
   int unsigned reg_reset_edges;
 
+  bit          reg_hold_in_reset;
+
   always @(negedge reg_rst_n) begin
-    reg_req = 1'b0;
+    if (!reg_hold_in_reset) begin
+      reg_req = 1'b0;
+    end
     reg_rst_fell = 1;
   end
 
@@ -2427,6 +2434,46 @@ module fre_tb;
       fail("backpressure: slots punted for PRESSURE under egress backpressure alone");
     end
     drain_by_timeout(8000, "backpressure drain");
+
+    // A pop every 7 or 9 cycles puts the walker back on the macro just after the second
+    // of two writes there; faster or even rates miss that cycle
+    link_queue_fill(7);
+    link_queue_fill(9);
+  endtask
+
+  // A 2 KB frame waits at the egress while open fragments fill the three data macros
+  // that the walker does not address. Once the egress moves, the fragments that waited
+  // can go only to the macro that the walker left, and the freed cells of the frame
+  // open the others again one at a time. That is where two cells of one fragment land
+  // in one macro with the walker back on it at the next write, so that the link queue
+  // of that macro holds two entries. Each release pattern rebuilds the state.
+  task automatic link_queue_fill(input int period);
+    bit [15:0] frame_id;
+    int unsigned start;
+    frame_id = 16'(16'hA000 + 16'(period) * 16'h0100);
+    out_ready_force_low = 1;
+    push_frag(8'd21, frame_id, 0, 2048, 1, 0);
+    wait_sender_idle(5000);
+    for (int i = 0; i < 50; i++) begin
+      push_frag(8'd22, 16'(frame_id + 16'(i) * 16'd7 + 16'd1), 0, 512, 0, 0);
+    end
+    start = cyc;
+    while (in_ready === 1'b1 || cyc - start < 1000) begin
+      @(posedge clk);
+      if (cyc - start > 5000) begin
+        fail("link queue: the buffer never filled while the egress waited");
+        break;
+      end
+    end
+    if (sender_idle()) begin
+      fail("link queue: every fragment was taken while the egress waited");
+    end
+    out_ready_period = period;
+    out_ready_force_low = 0;
+    wait_sender_idle(20000);
+    wait_drained(20000, "link queue frame");
+    out_ready_period = 0;
+    drain_by_timeout(20000, "link queue drain");
   endtask
 
   // buffer pressure from frames that never complete
@@ -2589,6 +2636,27 @@ module fre_tb;
   task automatic fill_open_slots(input int count, input bit [7:0] tunnel);
     for (int i = 0; i < count; i++) begin
       push_frag(tunnel, 16'(i), 0, 32, 0, 0);
+    end
+  endtask
+
+  // A power-down raised 0 to 29 cycles after a fragment for bank 1 of an otherwise empty
+  // engine is offered, so that the drain meets that bank in each cycle of the descriptor's
+  // way in: the ingress check, dispatch, the slice's input register, the read and the
+  // execute cycle, the write-back and the record. The fragment opens a slot or completes
+  // alone, is punted at the ingress or reaches its bank, and in every case it must leave
+  // before the slice is reset.
+  task automatic power_drain_alignment();
+    for (int delay = 0; delay < 30; delay++) begin
+      for (int alone = 0; alone < 2; alone++) begin
+        @(negedge clk);
+        push_frag(8'd0, key_at(delay % 4, 1, 10 + delay, 2 + alone), 0, 64, alone == 1, 0);
+        repeat (delay) @(posedge clk);
+        set_power_request(1'b1);
+        wait_ack(1, 2000, $sformatf("drain %0d cycles after a fragment for bank 1", delay));
+        wait_drained(2000, $sformatf("drain %0d cycles after a fragment for bank 1", delay));
+        power_up($sformatf("power-up after the drain %0d cycles after a fragment for bank 1", delay));
+        wait_power_state(P_ON, 2000, "power-up after a drain at bank 1");
+      end
     end
   endtask
 
@@ -2761,9 +2829,10 @@ module fre_tb;
     wait_drained(20000, "drain during the burst");
     expect_status(P_OFF, 1, 1, "after the drain during the burst");
 
-    // back on for the final checks
+    // back on, and drains that meet one fragment on its way into bank 1
     power_up("final power-up");
     wait_power_state(P_ON, 2000, "final power-up");
+    power_drain_alignment();
     bg_on = 1;
     wait_cycles(500);
     bg_on = 0;
@@ -2777,6 +2846,78 @@ module fre_tb;
     reg_read(A_ID, data);
     if (data !== ID_VALUE) begin
       fail($sformatf("%s: first access after the release read ID %h", what, data));
+    end
+  endtask
+
+  // A request raised as the reset falls and held through it. The reset lasts exactly its
+  // minimum low time and ends at a chosen time after a reg_clk edge, so the first access
+  // is the one already waiting in the first reg_clk cycle after the release. No reg_ack
+  // may come while the reset is low (the monitor checks that), and the access must then
+  // complete once. Returns the reg_clk edges from the release to reg_ack.
+  task automatic held_request_across_reset(input int which, input real release_phase, input bit write,
+                                           input bit [31:0] value, output int ack_edges);
+    int unsigned acks_before;
+    int unsigned release_edge;
+    bit [31:0] data;
+    int waited;
+    ack_edges = -1;
+    @(posedge reg_clk);
+    #(release_phase);
+    acks_before = reg_acks;
+    reg_hold_in_reset = 1;
+    reg_write = write;
+    reg_addr = write ? A_TIMEOUT : A_ID;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    if (which != 1) begin
+      rst_n = 1'b0;
+    end
+    if (which != 0) begin
+      reg_rst_n = 1'b0;
+    end
+    if (which == 0) begin
+      #(4.0 * period_ns);
+      rst_n = 1'b1;
+    end else begin
+      // four reg_clk periods, so the release falls at the same phase after an edge
+      #(4.0 * period_ns);
+      if (which == 2) begin
+        rst_n = 1'b1;
+      end
+      #(16.0 - 4.0 * period_ns);
+      reg_rst_n = 1'b1;
+    end
+    release_edge = reg_req_edges;
+    if (reg_acks != acks_before) begin
+      fail($sformatf("resets: held request acknowledged during reset %0d", which));
+    end
+    waited = 0;
+    while (reg_acks == acks_before && waited < 4000) begin
+      @(posedge reg_clk);
+      #0.3;
+      waited = waited + 1;
+    end
+    data = reg_ack_data;
+    reg_req = 1'b0;
+    reg_hold_in_reset = 0;
+    if (reg_acks == acks_before) begin
+      fail($sformatf("resets: request held through reset %0d never acknowledged", which));
+      return;
+    end
+    ack_edges = int'(reg_req_edges - release_edge);
+    @(posedge reg_clk);
+    #0.3;
+    if (reg_acks != acks_before + 1) begin
+      fail($sformatf("resets: request held through reset %0d acknowledged %0d times", which, reg_acks - acks_before));
+    end
+    if (!write && data !== ID_VALUE) begin
+      fail($sformatf("resets: read of ID held through reset %0d returned %h", which, data));
+    end
+    if (write) begin
+      reg_read(A_TIMEOUT, data);
+      if (data !== value) begin
+        fail($sformatf("resets: write held through reset %0d left TIMEOUT %h, wrote %h", which, data, value));
+      end
     end
   endtask
 
@@ -2947,6 +3088,40 @@ module fre_tb;
             wait_power_state(P_ON, 3000, "power-up after rst_n in a transfer");
           end
         end
+      end
+    end
+
+    // requests held through each reset at its minimum length, released at phases that
+    // put the release just after, between and just before reg_clk edges
+    begin
+      real phases[6] = '{0.05, 0.3, 1.2, 2.5, 3.6, 3.95};
+      int normal_edges;
+      int edges;
+      begin
+        int unsigned start;
+        start = reg_req_edges;
+        reg_read(A_ID, data);
+        normal_edges = int'(reg_req_edges - start);
+      end
+      for (int which = 0; which < 3; which++) begin
+        int least;
+        int most;
+        least = 1000;
+        most = 0;
+        for (int p = 0; p < 6; p++) begin
+          for (int write = 0; write < 2; write++) begin
+            held_request_across_reset(which, phases[p], write == 1, {13'd0, 3'(1 + p % 6), 16'(rnd())}, edges);
+            if (edges >= 0) begin
+              least = edges < least ? edges : least;
+              most = edges > most ? edges : most;
+            end
+            if (which != 1) begin
+              wait_power_state(P_ON, 3000, "power-up after a request held through rst_n");
+            end
+          end
+        end
+        note($sformatf("a request held through %s is acknowledged %0d to %0d reg_clk edges after the release, %0d without a reset",
+                       which == 0 ? "rst_n" : which == 1 ? "reg_rst_n" : "both resets", least, most, normal_edges));
       end
     end
 
@@ -3377,6 +3552,7 @@ module fre_tb;
     out_ready = 1'b1;
     out_ready_pct = 100;
     out_ready_force_low = 0;
+    out_ready_period = 0;
     exact_mode = 1;
     need_power = 0;
     allow_mask = 8'hFE;
@@ -3415,6 +3591,7 @@ module fre_tb;
     eg_idle = 0;
     reg_ack_prev = 0;
     reg_acks = 0;
+    reg_hold_in_reset = 0;
     reg_req_edges = 0;
     lanes_on = 0;
     lanes_finishing = 0;
@@ -3454,6 +3631,7 @@ module fre_tb;
 
     // final checks
     out_ready_force_low = 0;
+    out_ready_period = 0;
     out_ready_pct = 100;
     wait_drained(30000, "end of test");
     if (!sb_empty()) begin
