@@ -323,13 +323,16 @@ leaf buffer moves to the nearest leaf of the same tree
 gave 125 ps of clock slew at TT against the 60 ps limit.
 
 The top's last setup, slew and hold misses are repaired on the routed
-database by threshold voltage alone (``flow/scripts/eco.tcl``,
-``make top-eco``): LVT cells on failing setup paths and drivers over their
-slew limit move to their SLVT twins, and for a hold miss the buffers of the
-capturing clock gate's own subtree do, so that the gated registers are
-clocked earlier. Twins share footprint and pins, so no cell moves and no
-wire changes. Hold buffers would need the router to work in place on the
-routed database, which it did not do here.
+database and routed in place (``flow/scripts/eco.tcl``, ``make top-eco``).
+LVT cells on failing setup paths and drivers over their slew limit move to
+their SLVT twins, a net of more than 32 loads on a failing path gives its
+farther half a buffer of its own, sizing takes setup to a 10 ps margin and
+delay cells take hold to 12 ps. Only the new and resized cells are
+legalised, and only the nets whose pins changed lose their wires and are
+routed again. The parasitics are extracted in sessions of their own, since
+the extraction rewrites every wire in memory and drops the router's patches
+(a router run after it climbed to 808,968 violations on an unchanged
+database).
 
 The ``reg_clk`` domain holds only the port, its reset synchronizer and the
 acknowledge synchronizer. The request level crosses into ``core_clk`` through

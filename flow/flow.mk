@@ -138,17 +138,31 @@ endef
 $(eval $(call fre_level,fre_slice,slice,outline_slice.tcl pins_slice.tcl macros_slice.tcl pdn_slice.tcl))
 $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl pdn_top.tcl ../fre_top/pin_order.txt,$(FRE_BUILD)/fre_slice/results/fre_slice.lef,$(FRE_BUILD)/fre_slice/reports/scan_chains.txt $(addprefix $(FRE_BUILD)/fre_slice/results/fre_slice_,slow.lib typ.lib fast.lib),$(FRE_BUILD)/fre_slice/results/6_final.gds))
 
-# ECO on the routed top: setup repair by threshold voltage alone, from the
-# routed and filled database (5_3_fillcell.odb, which the ECO leaves as it
-# is). Its result replaces 5_route.odb, which the finish step reads.
+# ECO on the routed top: Vt swaps, split nets, sizing and hold buffers, routed
+# in place, from the routed and filled database (5_3_fillcell.odb, which the
+# ECO leaves as it is). Extraction runs in sessions of its own, because it
+# drops the router's patches from the database in memory. The thread count is
+# pinned, so that a rebuild routes the same way. Its result replaces
+# 5_route.odb, which the finish step reads, and is extracted and timed again.
+FRE_ECO_CORES := 4
+# Hold under this slack (ps) at either corner gets a hold buffer.
+FRE_ECO_HOLD_TARGET := 12
+FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
+fre_eco = $(call fre_orfs,fre_top) run NUM_CORES=$(FRE_ECO_CORES) FRE_ECO_HOLD_TARGET=$(FRE_ECO_HOLD_TARGET)
 $(top_RESULTS)/5_3_fillcell.odb: $(top_RESULTS)/5_route.odb
 $(FRE_STAMPS)/fre_top.eco: $(top_RESULTS)/5_3_fillcell.odb FORCE
-	$(call fre_stamp,fre_top,eco,$< $(top_RESULTS)/5_route.sdc $(FRE_SCRIPTS)/eco.tcl $(FRE_SCRIPTS)/eco_apply.tcl)
+	$(FRE_STAMP) $@ --config $(FRE_ROOT)/flow/fre_top/config.mk --section eco \
+		--files $< $(top_RESULTS)/5_route.sdc $(FRE_ECO_SCRIPTS) \
+		--text '$(FRE_DONT_USE) $(FRE_ECO_CORES) $(FRE_ECO_HOLD_TARGET)'
 $(top_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/fre_top.eco
-	$(call fre_orfs,fre_top) run RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SWAPS=5_4_eco_swaps.txt
-	$(call fre_orfs,fre_top) run RUN_SCRIPT=$(FRE_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
-		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SWAPS=5_4_eco_swaps.txt FRE_ECO_OUTPUT=5_4_eco.odb
+	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef
+	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef FRE_ECO_OUTPUT=5_4_eco.odb
+	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_extract \
+		FRE_ECO_INPUT=5_4_eco.odb FRE_ECO_SPEF=5_4_eco.spef
+	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+		FRE_ECO_INPUT=5_4_eco.odb FRE_ECO_SPEF=5_4_eco.spef
 	cp $@ $(top_RESULTS)/5_route.odb
 .PHONY: top-eco
 top-eco: $(top_RESULTS)/5_4_eco.odb

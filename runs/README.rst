@@ -283,6 +283,16 @@ only, so every slack here that crosses an SRAM is an estimate.
      -
      -
      - UPF read-back: 336 slice outputs buffered ahead of their clamp
+   * - ``top-eco-1``
+     - 0cb2468 (ECO scripts as committed after it)
+     - fre_top
+     - ECO on the routed database of ``top-final-8``, routed in place
+     - +29.4 (sign-off, SS)
+     - 0
+     - +12.3 ps (sign-off, FF), 7 cells added, 50 swapped to SLVT
+     - 0
+     - 0 (router)
+     - SLVT 11.5%; finish and GDS not run
    * - ``ir-final-1``
      - 4c6c031
      - both
@@ -323,6 +333,8 @@ Records
   against the hierarchical slacks of ``top-final-8``
 - Power-cycle simulation: the bench on the RTL and every netlist, its bad
   inputs, and the clamp buffers that its UPF read-back found
+- ECO on the routed top, routed in place: why the router climbed to
+  808,968 violations, and the stage that adds, sizes and routes in place
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current

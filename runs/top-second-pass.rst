@@ -85,7 +85,9 @@ which drops the router's patches: sign-off's routing check found 17,146
 minimum-area markers on M2, and 7 wires were missing from the GDS. That
 layout was dropped.
 
-The ECO that stands (``flow/scripts/eco.tcl`` and ``eco_apply.tcl``) changes
+The ECO of this run (``flow/scripts/eco.tcl`` and ``eco_apply.tcl`` at
+7cb2032, since replaced by the routed ECO of the record on the ECO routed in
+place) changes
 threshold voltage only, between twins of the same footprint and pins, so no
 cell moves and no wire changes: cells on the failing setup paths from LVT to
 SLVT, the drivers of nets over their slew limit too, and for the hold miss

@@ -102,11 +102,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 
 # eco
 # Setup inside this margin (ps) on the routed database is repaired by moving
-# cells on the failing paths from LVT to SLVT, in at most this many rounds;
-# drivers over their slew limit move too, and for hold inside its margin the
-# buffers of the capturing clock gate's subtree.
+# cells on the failing paths from LVT to SLVT, in at most this many rounds,
+# then by splitting wide nets and by sizing; hold gets delay cells up to
+# FRE_ECO_HOLD_TARGET in flow/flow.mk.
 export FRE_ECO_SETUP_MARGIN = 10
-export FRE_ECO_HOLD_MARGIN = 0
 export FRE_ECO_ROUNDS    = 6
 
 # finish

@@ -1,176 +1,305 @@
-# ECO on the routed database by threshold voltage alone
-#
-# The ECO reads the routed and filled top, extracts it with the flow's own
-# rules and reads each corner from that. Where setup falls inside the ECO
-# margin, cells on the failing paths move from LVT to their SLVT twin, which
-# has the same footprint and pins, so no cell moves and no wire changes; so
-# do the drivers of nets over their slew limit, and, for a hold miss, the
-# buffers of the capturing clock gate's own subtree. The
-# chosen swaps are written to a list; eco_apply.tcl makes them on a fresh
-# copy of the database, since extraction drops the router's patches from the
-# database in memory.
-#
-# The first ECO of run top-final-8 added 76 hold buffers and routed the level
-# again. Hold then met, but setup fell from -12.4 to -61.5 ps on the egress
-# paths from out_ready, and the rewritten database had lost its patches
-# (17,146 minimum-area markers in sign-off's routing check). Hold buffers need
-# a router that can work in place; in place, the first trial's router climbed
-# to 808,968 violations.
+# ECO on the routed top, routed in place
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FRE_ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] eco_measure.tcl]
+set block [ord::get_db_block]
 
 set setup_margin $::env(FRE_ECO_SETUP_MARGIN)
-set hold_margin $::env(FRE_ECO_HOLD_MARGIN)
-set swap_list $::env(RESULTS_DIR)/$::env(FRE_ECO_SWAPS)
+set hold_margin $::env(FRE_ECO_HOLD_TARGET)
+set output $::env(RESULTS_DIR)/$::env(FRE_ECO_OUTPUT)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# Extracted parasitics
+# They come from eco_extract.tcl, in a session of its own. This session never
+# extracts, since extraction rewrites the wires in memory and drops the
+# router's patches, and the database is written at the end.
+proc read_extraction {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(FRE_ECO_SPEF)
+    }
+}
+read_extraction
+measure "before"
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
+remove_fillers
+global_route -start_incremental
+
+# Pins of each net and master and location of each cell before the edits
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+set insts_before {}
+foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-proc measure {label} {
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set setup_ends [llength [find_timing_paths -path_delay max -slack_max $::setup_margin \
-        -group_path_count 100000 -endpoint_path_count 1]]
-    set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "eco: %s: worst setup %.1f ps, %d endpoints under %s ps; worst hold %.1f ps, %d endpoints under 0;\
-        %d pins over their slew limit" $label $setup $setup_ends $::setup_margin $hold $hold_ends \
-        [sta::max_slew_violation_count]]
-    report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -format end
-    report_checks -path_delay min -group_path_count 6 -endpoint_path_count 1 -format end
-    return $setup_ends
-}
-
-# The SLVT twin of a combinational LVT cell; sequential cells, clock gates,
-# hold delay cells and macros keep their masters.
+# Setup by threshold voltage
+# The SLVT twin of a combinational LVT cell has the same footprint and pins,
+# so its wires stay. Sequential cells, clock gates, hold delay cells and
+# macros keep their masters.
 proc twin {master} {
     if {[regexp {^(SDF|DFF|DLL|DHL|ICG|HB|TAP|FILL|DECAP|TIE)} $master]} { return "" }
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} name]} { return "" }
     if {[llength [get_lib_cells -quiet */$name]] == 0} { return "" }
     return $name
 }
+proc swap_to_twin {inst} {
+    set target [twin [get_property $inst ref_name]]
+    if {$target eq ""} { return 0 }
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
+    return 1
+}
 
-set swaps {}
-set remaining [measure "before"]
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -fields {slew cap fanout} -digits 1
-set round 0
-while {$remaining > 0 && $round < $::env(FRE_ECO_ROUNDS)} {
-    incr round
+set swapped 0
+for {set round 1} {$round <= $::env(FRE_ECO_ROUNDS)} {incr round} {
     set count 0
     foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
                           -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst eq "NULL" || $inst eq ""} continue
+            # Cells of the clock tree stay as built
             set name [get_full_name $inst]
-            if {[dict exists $swaps $name]} continue
-            set master [get_property $inst ref_name]
-            set target [twin $master]
-            if {$target eq ""} continue
-            # Nets of the clock tree stay as built
             if {[string match clk* $name] || [string match *clkbuf* $name]} continue
-            replace_cell $inst [lindex [get_lib_cells */$target] 0]
-            dict set swaps $name [list $master $target]
-            incr count
+            incr count [swap_to_twin $inst]
         }
     }
-    set remaining [measure "round $round, $count cells to SLVT"]
+    incr swapped $count
+    measure "round $round, $count cells to SLVT"
     if {$count == 0} break
 }
 
 # Slew: each driver over its limit moves to SLVT, which drives harder.
-proc slew_drivers {} {
-    set report $::env(OBJECTS_DIR)/eco_slew.rpt
-    sta::redirect_file_begin $report
-    report_check_types -max_slew -violators
-    sta::redirect_file_end
-    set drivers {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
+sta::redirect_file_begin $::env(OBJECTS_DIR)/eco_slew.rpt
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set file [open $::env(OBJECTS_DIR)/eco_slew.rpt]
+set count 0
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+                        -filter "direction == output"] {
+        incr count [swap_to_twin [get_cells -of_objects $driver]]
     }
-    close $file
-    return [dict keys $drivers]
-}
-set slew_count 0
-foreach name [slew_drivers] {
-    if {[dict exists $swaps $name]} continue
-    set inst [get_cells $name]
-    set master [get_property $inst ref_name]
-    set target [twin $master]
-    if {$target eq ""} continue
-    replace_cell $inst [lindex [get_lib_cells */$target] 0]
-    dict set swaps $name [list $master $target]
-    incr slew_count
-}
-measure "slew, $slew_count drivers to SLVT"
-
-# Hold: the capture clock of a failing endpoint runs through a clock gate's
-# own subtree, whose buffers after the gate move to SLVT, so that the gated
-# registers are clocked earlier. The swaps stay only if setup then still
-# meets the margin and no more hold endpoints fail than before.
-set hold_before [llength [find_timing_paths -path_delay min -slack_max $hold_margin \
-    -group_path_count 100000 -endpoint_path_count 1]]
-set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
-set hold_swaps {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-    set clock_pins [[$path_end target_clk_path] pins]
-    set after_gate {}
-    foreach pin $clock_pins {
-        set inst [$pin instance]
-        if {$inst eq "NULL" || $inst eq ""} continue
-        set master [get_property $inst ref_name]
-        if {[string match ICG* $master]} {
-            set after_gate {}
-            set gated 1
-            continue
-        }
-        if {[info exists gated] && [string match BUF* $master]} {
-            lappend after_gate $inst
-        }
-    }
-    unset -nocomplain gated
-    foreach inst [lsort -unique $after_gate] {
-        set name [get_full_name $inst]
-        if {[dict exists $swaps $name] || [dict exists $hold_swaps $name]} continue
-        set master [get_property $inst ref_name]
-        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} target]} continue
-        replace_cell $inst [lindex [get_lib_cells */$target] 0]
-        dict set hold_swaps $name [list $master $target]
-    }
-}
-if {[dict size $hold_swaps]} {
-    measure "hold, [dict size $hold_swaps] gated clock buffers to SLVT"
-    set hold_after [llength [find_timing_paths -path_delay min -slack_max $hold_margin \
-        -group_path_count 100000 -endpoint_path_count 1]]
-    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$hold_after >= $hold_before || $setup_after < $setup_floor} {
-        dict for {name pair} $hold_swaps {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $pair 0]] 0]
-        }
-        measure [format "hold swaps taken back: %d hold endpoints against %d, setup %.1f ps against %.1f" \
-            $hold_after $hold_before $setup_after $setup_floor]
-    } else {
-        set swaps [dict merge $swaps $hold_swaps]
-    }
-}
-
-set file [open $swap_list w]
-dict for {name pair} $swaps {
-    puts $file "$name [lindex $pair 1]"
 }
 close $file
-puts "eco: [dict size $swaps] cells to SLVT in $round rounds, listed in $swap_list"
+incr swapped $count
+measure "slew, $count drivers to SLVT"
+
+# Long nets of many loads on failing paths
+# The enables from out_ready reach 62 to 64 registers and arrive at the far
+# ones with up to 280 ps of routed slew. The farther half of such a net's
+# loads gets a buffer at their centroid, of the driver's own master where
+# that is a buffer.
+set split_fanout 32
+set split_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {"" NULL} || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > $split_fanout} {
+            dict set split_nets [$net getName] $iterm
+        }
+    }
+}
+set split 0
+foreach name [lsort [dict keys $split_nets]] {
+    set driver [dict get $split_nets $name]
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
+                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set far [lrange [lsort -real -index 0 [lsort -index 3 $loads]] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+        lassign $load distance x y pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $pin]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+        set master BUFx10_ASAP7_75t_L
+    }
+    incr split
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
+        -location $location -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts "eco: $name: [llength $far] of [llength $loads] loads behind eco_split_$split at $location"
+}
+
+# Setup by sizing, buffering and cloning
+# The resizer estimates the nets that it creates or changes from placement.
+# Its estimate goes ahead of the extraction, which is read again and stands
+# for every other net, the Vt twins' included. A split net keeps the
+# extraction of its whole tree, which overstates it.
+estimate_parasitics -placement
+read_extraction
+measure "split nets estimated"
+repair_timing -setup -setup_margin $setup_margin -verbose
+measure "setup repair"
+
+# Hold buffers on the worst endpoints
+# The platform's list of cells not to use bars the HB delay cells. Hold repair
+# may use them here, as in the flow's own tree step.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+measure "hold repair"
+
+# Legalise the new and resized cells only
+# Every cell that kept its footprint is locked, so nothing else moves.
+proc footprint {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [$master getWidth] [$master getHeight]]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name]} continue
+    if {[footprint [lindex [dict get $insts_before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires.
+# A Vt twin keeps the pin shapes of its LVT master, so its nets keep theirs.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name]} {
+        incr added
+    } else {
+        lassign [dict get $insts_before $name] master location
+        set now [[$inst getMaster] getName]
+        set same_pins [expr {[regsub {_ASAP7_75t_S?L$} $master {}] eq [regsub {_ASAP7_75t_S?L$} $now {}]}]
+        if {$same_pins && $location eq [$inst getLocation]} continue
+        if {!$same_pins} {
+            incr resized
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+set removed 0
+dict for {name pins} $nets_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        incr removed
+    } elseif {[net_pins $net] ne $pins} {
+        dict set changed $name 1
+    }
+}
+set destroyed 0
+set unrouted 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        incr unrouted
+    } else {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $swapped cells to SLVT, $added cells added, $resized resized, $removed nets removed;\
+    [dict size $changed] nets changed, $destroyed wires removed, $unrouted without a wire"
+
+global_route -end_incremental
+
+# Incremental detailed route
+# The router keeps every net that still has its wire and routes the others
+# from their guides. Where it stops on a pin without an access point
+# (DRT-1231), on a net that the edits did not touch, that net loses its wire
+# as well and the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set route_log $::env(OBJECTS_DIR)/eco_route.log
+proc route_eco {} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        file delete $::route_log
+        if {![catch {tee -file $::route_log [concat detailed_route $::route_args]} message]} {
+            return
+        }
+        set file [open $::route_log]
+        set text [read $file]
+        close $file
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+            error $message
+        }
+        set iterm [$::block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error "eco: no routed net on $pin_name after DRT-1231"
+        }
+        puts "eco: DRT-1231 on $pin_name, net [[$iterm getNet] getName] loses its wire"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    error "eco: detailed route stopped on DRT-1231 five times"
+}
+route_eco
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    route_eco
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 920 "eco: nets left unrouted"
+}
+
+# The router's own count of violations must be zero.
+set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco: $violations routing violations"
+if {$violations != 0} {
+    utl::error FLW 924 "eco: $violations routing violations after the incremental route"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $output
+puts "eco: $output written"
