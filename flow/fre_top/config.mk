@@ -73,7 +73,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/iso_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 # Chains are stitched by location once the cells are placed, ahead of repair,
 # and each scan_out is gated by scan_en.
-export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/scan_stitch_top.tcl
+export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/resize_pre_top.tcl
+# The reg_clk flops end chain 4, whose scan_out the constraints time from
+# reg_clk.
+export FRE_SCAN_RUN_CHAIN = 4
 # The slice's own chain lengths, which each top chain starts with
 export FRE_SLICE_SCAN_LENGTHS = $(shell awk 'NR > 1 {print $$2}' $(FRE_SLICE)/../reports/scan_chains.txt 2>/dev/null)
 export POST_RESIZE_TCL   = $(FRE_SCRIPTS)/supplies.tcl

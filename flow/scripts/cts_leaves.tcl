@@ -24,18 +24,32 @@ proc manhattan {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Leaf nets by the tree they belong to: clknet_leaf_<n>_<root>
+# Leaf nets by the tree they belong to: clknet_leaf_<n>_<root>. A register
+# can also hang on a branch net (clknet_<level>_<n>_..._<root>): one sat
+# 114 um from its branch buffer in one layout, with 103 ps of clock slew at
+# TT, so branch sinks are checked the same way.
 set leaves {}
+set branches {}
 foreach net [$block getNets] {
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+        set kind leaves
+    } elseif {[regexp {^clknet_[0-9]+(?:_[0-9]+)*_(.+)$} [$net getName] -> root]} {
+        set kind branches
+    } else {
+        continue
+    }
     set driver [leaf_driver $net]
     if {$driver eq ""} continue
-    dict lappend leaves $root [list $net $driver]
+    dict lappend $kind $root [list $net $driver]
 }
 
 set moved 0
 dict for {root nets} $leaves {
-    foreach pair $nets {
+    set sources $nets
+    if {[dict exists $branches $root]} {
+        lappend sources {*}[dict get $branches $root]
+    }
+    foreach pair $sources {
         lassign $pair net driver
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
