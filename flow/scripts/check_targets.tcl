@@ -482,6 +482,15 @@ if {$chains == 0} {
     check [expr {[llength $bad_changes] == 0}] "scan clock changes" \
         "[llength $clock_changes] clock changes ([lsort -unique [lmap change $clock_changes {lrange $change 1 end}]]),\
         [llength $bad_changes] not from clk through a lockup latch [lrange $bad_changes 0 3]"
+
+    # The constraints time one scan_out from the second clock, so the chain
+    # that changes clock must be that one.
+    if {[info exists ::env(FRE_SCAN_RUN_CHAIN)] && $::env(FRE_SCAN_RUN_CHAIN) ne ""} {
+        set expected "scan_out\[$::env(FRE_SCAN_RUN_CHAIN)\]"
+        set elsewhere [lmap change $clock_changes {expr {[lindex $change 0] ne $expected ? $change : [continue]}}]
+        check [expr {[llength $clock_changes] > 0 && [llength $elsewhere] == 0}] "scan clock chain" \
+            "clock changes on [lsort -unique [lmap change $clock_changes {lindex $change 0}]], constraints expect $expected"
+    }
 }
 
 # Routing layers: the flow's setting and every signal pin within it; the
