@@ -305,6 +305,29 @@ only, so every slack here that crosses an SRAM is an estimate.
      -
      - bump to cell 1.19% VDD, 1.62% VDD_SW, 1.33% VSS (estimates)
 
+   * - ``closure-1``
+     - c924442
+     - fre_slice
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS (28)
+     - +22.6 (sign-off, SS)
+     - 0
+     - +13.4 ps (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - die 97.6 x 192.8, 21,956 cells, drop 0.24%
+   * - ``closure-1``
+     - c924442
+     - fre_top
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF FAIL (26 passed;
+       clocks, electrical, constrained)
+     - +25.0 (sign-off, SS)
+     - 0
+     - +7.4 ps (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - die 442.8 x 341.3, 37,863 cells, drop 1.07 / 1.06 / 1.39%; flat timing,
+       power cycle and hand-off pass
+
 Records
 -------
 
@@ -335,6 +358,8 @@ Records
   inputs, and the clamp buffers that its UPF read-back found
 - ECO on the routed top, routed in place: why the router climbed to
   808,968 violations, and the stage that adds, sizes and routes in place
+- Closure run 1: the first whole ``make signoff`` from a clean checkout,
+  its verdicts and the fixes for its misses
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current

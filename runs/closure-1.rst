@@ -1,0 +1,102 @@
+Closure run 1: make signoff from a clean checkout
+==================================================
+
+Run ``closure-1`` is ``make signoff`` on a fresh clone at c924442 with an
+empty build folder, eight flow threads. It took 8,058 s (2 h 14 min) of
+wall time. It was the first whole run of the target, and the first layout
+with the buffer macros facing the datapath, the port buffers put in by the
+stitch, the slice view's pin limits and the slice outputs held unbuffered
+to their clamps.
+
+::
+
+    ok slice_gds (1514 s)
+    ok top_gds (3725 s)
+    ok slice_signoff (0 s)
+    FAILED top_signoff (1206 s)
+    ok slice_targets (7 s)
+    ok top_targets (38 s)
+    ok scan_shift (67 s)
+    ok reset_xcheck (42 s)
+    ok flat_timing (436 s)
+    ok power_cycle (537 s)
+    FAILED sram_power (1 s)
+    ok handoff (485 s)
+    10 passed, 2 failed
+
+The slice's sign-off ran beside the top's layout and took about 25 minutes
+of it, so its step shows no time of its own.
+
+Results
+-------
+
+::
+
+    SIGNOFF PASS fre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fre_top (not signed off): 26 passed; failed: clocks, electrical, constrained
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``slice-final-4``, ``top-final-8``)
+     - ``closure-1``
+   * - slice setup at SS, hold at FF
+     - +1.5 ps, +12.4 ps
+     - +22.6 ps, +13.4 ps
+   * - top setup at SS, hold at FF
+     - +10.7 ps, +2.3 ps
+     - +25.0 ps, +7.4 ps
+   * - top port buffers
+     - 13 ports without one
+     - 0
+   * - top placed cells, routed wire
+     - 38,690, not recorded
+     - 37,863, 504,869 um
+   * - drop at the workload, top (VDD, VDD_SW, VSS)
+     - 0.95, 1.06, 0.92%
+     - 1.07, 1.06, 1.39% (estimates)
+   * - flat timing, worst setup and hold
+     - -283.3 ps (func SS), +3.8 ps
+     - +22.6 ps (func SS), +8.5 ps (func FF)
+   * - power-cycle simulation on the final netlists
+     - passes, UPF read-back fails (336 buffered clamp inputs)
+     - passes, UPF read-back passes (0 through a buffer)
+
+Flat timing passed in every mode at SS and FF, with every loaded driver
+annotated; its worst setup is the slice's own path and its worst hold the
+top's. DRC, LVS, routing, the grid, crossings and the RTL
+comparison passed at both levels, as did the scan shift through all 20
+chains, the four-state reset run, the target checks and the hand-off check.
+
+Misses
+------
+
+The top's three failed checks:
+
+::
+
+    clocks      slew/func/TT fail 102.83 ps (at most 60), u_regs/event_drop_beat$_SDFF_PN0_/CLK; 1 of 6146 pins over
+    electrical  slew/func/SS fail 95 pins over; worst u_iso3/g_lo[197].u_clamp/A 0.6586 ns (at most 0.32)
+    constrained port_hold fail 1 ports are timed against a clock for setup, with hold cut: scan_out[2]
+
+- The nets from the slice outputs to their clamps were held unbuffered, as
+  they must be, but the placer had left some clamps far from their slice
+  pin. Each clamp now moves under its pin before the placement's repair
+  (``flow/scripts/iso_place.tcl``).
+- The tree builder hung one register on a branch net 114 um from its
+  buffer. ``flow/scripts/cts_leaves.tcl`` now moves registers on branch
+  nets to a leaf too; on this run's tree it moved that one to a leaf 4 um
+  away.
+- With the facing macros the stitch ended chain 2, not chain 4, with the
+  ``reg_clk`` flops, while the constraints timed ``scan_out[4]`` from
+  ``reg_clk``. The constraints now name chain 2, and the target check fails
+  when the chain that changes clock is not the one they name (it fails on
+  this run's layout with the old value 4).
+- ``check-sram-power`` failed because the data macros' Liberty power moved
+  from 1.632 to 1.501 mW with the layout, leaving each one 0.131 mW under
+  its stated 6 mW. The adder now carries a margin above the exact figure
+  and the check accepts any adder between the two.
+
+The fixes are in commits d233426 to 479673e; run ``closure-2`` takes the
+build of this run on from the top's synthesis with them.
