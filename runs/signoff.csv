@@ -1,31 +1,31 @@
 name,figure,value
 fre_slice,bench_ingress_gbps,230.42
 fre_slice,bench_latency_cycles,11
-fre_slice,cell_area_um2,2825.49
+fre_slice,cell_area_um2,2825.06
 fre_slice,core_area_um2,18198.9
 fre_slice,die_area_um2,18821.5
 fre_slice,excepted_endpoints,6
 fre_slice,exceptions,6
-fre_slice,hold_slack_ns,0.012433
+fre_slice,hold_slack_ns,0.013384
 fre_slice,max_delays_ns,1.111
 fre_slice,period_ns,1.111
-fre_slice,power_mw,19.17
-fre_slice,setup_slack_ns,0.001524
+fre_slice,power_mw,19.1963
+fre_slice,setup_slack_ns,0.022573
 fre_slice,synth_cells,18822
 fre_slice,timed_endpoints,13371
-fre_slice,wire_length_um,275057
+fre_slice,wire_length_um,274693
 fre_top,bench_ingress_gbps,230.42
 fre_top,bench_latency_cycles,11
-fre_top,cell_area_um2,5595.73
+fre_top,cell_area_um2,5456.07
 fre_top,core_area_um2,149430
 fre_top,die_area_um2,151119
-fre_top,excepted_endpoints,306
+fre_top,excepted_endpoints,307
 fre_top,exceptions,17
-fre_top,hold_slack_ns,0.002313
+fre_top,hold_slack_ns,0.007441
 fre_top,max_delays_ns,1.111
 fre_top,period_ns,1.111
-fre_top,power_mw,122.808
-fre_top,setup_slack_ns,0.010687
+fre_top,power_mw,121.384
+fre_top,setup_slack_ns,0.02495
 fre_top,synth_cells,31873
-fre_top,timed_endpoints,38849
-fre_top,wire_length_um,595443
+fre_top,timed_endpoints,38867
+fre_top,wire_length_um,504869
