@@ -98,18 +98,19 @@ set test_budget [expr {$shift ? 3000 : 0}]
 set test [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -max $test_budget $test
 set_input_delay {*}$core -min 0 $test
-# Chain 2 ends on the register port's reg_clk flops, behind a lockup latch
-# (the stitch puts the smaller clock domain at the end of one chain), so its
+# Chain 4 ends on the register port's reg_clk flops, behind a lockup latch
+# (the stitch puts the smaller clock domain at the end of the chain that the
+# flow names in FRE_SCAN_RUN_CHAIN), so its
 # output counts from reg_clk. Against core_clk, whose tree is about 0.5 ns
 # later in shift, its hold missed by 61 ps at SS.
 set scan_out_budget [expr {$shift ? 3000 : 500}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6]
                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
                              scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$core -max $scan_out_budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set_output_delay {*}$reg -max $scan_out_budget [get_ports {scan_out[2]}]
-set_output_delay {*}$reg -min 0 [get_ports {scan_out[2]}]
+set_output_delay {*}$reg -max $scan_out_budget [get_ports {scan_out[4]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[4]}]
 if {$sdc_mode eq "flow"} {
     # The flow bounds the test inputs by the shift period alone, also into the
     # reg_clk flops, where the crossing bound below would otherwise apply.
@@ -145,7 +146,7 @@ if {$shift || $sdc_mode eq "flow"} {
 # timed as one clock there, setup and hold.
 if {$shift} {
     # No chain passes from a reg_clk flop into a core_clk flop: the stitch
-    # puts the 62 reg_clk flops at the end of chain 2, and the scan shift run
+    # puts the 62 reg_clk flops at the end of chain 4, and the scan shift run
     # (make scan-shift) flushes every chain through the final netlist in that
     # order. With scan_en held at 1, every core_clk flop loads its scan input,
     # so the reg_clk to core_clk paths, which end on data inputs, carry nothing

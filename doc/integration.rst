@@ -266,7 +266,7 @@ registers.
      - driven by a ``BUFx2_ASAP7_75t_L``
      -
 
-``scan_out[2]`` is timed against ``reg_clk`` and the other ``scan_out``
+``scan_out[4]`` is timed against ``reg_clk`` and the other ``scan_out``
 ports against ``core_clk``.
 
 Slice pin limits

@@ -435,14 +435,14 @@ placed. The slice has four chains of 695 or 696 flops between its
 from its ``scan_in`` port through one slice chain, then through the slice's
 clamp into 383 or 384 of the top's own flops, and out at ``scan_out``, so
 every chain holds 1,079 or 1,080 flops. The 62 ``reg_clk`` flops close the
-chain of ``scan_out[2]``, behind a ``DLLx1`` lockup latch clocked by
+chain of ``scan_out[4]``, behind a ``DLLx1`` lockup latch clocked by
 ``core_clk``, so that chain changes clock once. ``SDFH`` has only an
 inverted output, so every link inverts. No chain ends on the first stage of
 a synchronizer. The reset synchronizers' flops have an asynchronous reset
 and no scan twin, and ``test_mode`` bypasses them during shift.
 
 At the top each ``scan_out`` leaves through an ``AND2x2`` gated by
-``scan_en``. Chain 2 ends on a register port flop that crosses into the core
+``scan_en``. Chain 4 ends on a register port flop that crosses into the core
 qualified by the synchronized request; ungated, it drove its ``scan_out`` in
 functional operation, an unqualified destination for that crossing, and the
 gate also keeps the chains' last flops from toggling the outputs. A chain

@@ -74,9 +74,10 @@ export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 # Chains are stitched by location once the cells are placed, ahead of repair,
 # and each scan_out is gated by scan_en.
 export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/resize_pre_top.tcl
-# The stitch ends chain 2 with the reg_clk flops, whose scan_out the
-# constraints time from reg_clk; the target check fails if it picks another.
-export FRE_SCAN_RUN_CHAIN = 2
+# The reg_clk flops end chain 4, whose scan_out the constraints time from
+# reg_clk. Left to location, the stitch picked chain 2 or chain 4 from one
+# placement to the next.
+export FRE_SCAN_RUN_CHAIN = 4
 # The slice's own chain lengths, which each top chain starts with
 export FRE_SLICE_SCAN_LENGTHS = $(shell awk 'NR > 1 {print $$2}' $(FRE_SLICE)/../reports/scan_chains.txt 2>/dev/null)
 export POST_RESIZE_TCL   = $(FRE_SCRIPTS)/supplies.tcl

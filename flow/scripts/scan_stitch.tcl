@@ -237,6 +237,11 @@ foreach pair [lrange $by_size 1 end] {
         incr end [dict get $chains $index size]
         if {$middle < $end} break
     }
+    # A level whose constraints time one scan_out from another clock names
+    # that chain, and every other domain ends it.
+    if {[info exists ::env(FRE_SCAN_RUN_CHAIN)] && $::env(FRE_SCAN_RUN_CHAIN) ne ""} {
+        set index $::env(FRE_SCAN_RUN_CHAIN)
+    }
     dict set chains $index runs [concat [dict get $chains $index runs] [list $root]]
     dict set chains $index main_size [expr {[dict get $chains $index main_size] - [llength [dict get $domains $root]]}]
     if {[dict get $chains $index main_size] < 0} {

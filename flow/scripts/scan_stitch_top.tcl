@@ -1,6 +1,6 @@
 # The top's chains: stitched as at both levels, then each scan_out port gated
 # by scan_en ahead of its port buffer, so that it stays low outside shift.
-# Chain 2 ends on the register port's flops (u_regport/field_wdata), which
+# Chain 4 ends on the register port's flops (u_regport/field_wdata), which
 # cross into the core qualified by a synchronized request; ungated, one of them drove its scan_out
 # in functional operation, where sign-off's crossing check counts the port as
 # an unqualified destination. The gate also keeps the chains' last flops from
