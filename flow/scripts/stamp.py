@@ -34,8 +34,11 @@ def main():
 
     digest = hashlib.sha256()
     digest.update(config_part(args.config, args.section).encode())
+    # Names count from the checkout, so that a build moved with its checkout
+    # stays current.
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     for name in args.files:
-        digest.update(name.encode())
+        digest.update(os.path.relpath(os.path.abspath(name), root).encode())
         with open(name, "rb") as data:
             for block in iter(lambda: data.read(1 << 20), b""):
                 digest.update(block)
