@@ -16,86 +16,80 @@ registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-This is the first full pass, with a second layout of the top. The slice
-partition (`fre_slice`) is taken from the RTL to GDS with scan chains and
-signs off: `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS with all
-28 checks at commit a724f02 (RTL of the freeze below), on the layout of
-`slice-final-4`, built at 795a87b with the figures of `slice-final-3`; its
-build is unchanged since. The top level (`fre_top`) is routed to GDS with
-scan chains and an ECO stage (`top-final-8`, built from 7cb2032), and its
-whole `signoff run` gives SIGNOFF OPEN: 28 checks pass and one is open,
-`electrical`, on its `port_buffers` item (13 `scan_out` ports driven straight
-by their scan-enable gate). The top is therefore not signed off, and neither
-is the design as a whole. `signoff/pending` lists that item and the
-project's own checks that have not passed on the top (flat timing, the
-power-cycle bench on the final netlists).
+`make signoff` has run whole from a clean checkout once (run `closure-1`,
+commit c924442, 2 h 14 min). In it the slice partition (`fre_slice`) gives
+SIGNOFF PASS with all 28 checks, and the top level (`fre_top`) gives
+SIGNOFF FAIL with 26 checks passing and three failing: `clocks` (one
+register 114 um from its clock buffer), `electrical` (the unbuffered nets
+from the slice outputs to their clamps) and `constrained` (the constraints
+timed another `scan_out` from `reg_clk` than the one whose chain ends on
+the `reg_clk` flops). Flat timing, the power-cycle simulation on the final
+netlists, the scan shift, the four-state reset run, the target checks and
+the hand-off check passed; the SRAM power check failed on a stale adder.
+The design is therefore not signed off. The fixes for all four misses are
+committed after that run; run `closure-2` takes `closure-1`'s build on
+from the top's synthesis with most of them (see Open items).
 
-The figures below come from the working tree at 7cb2032 and the runs it
-names. Each figure names its run, and the run table in `runs/` gives each
-run's commit. Figures that cross an SRAM rest on the fakeram typical-only
-views and are estimates, and so are the SRAM part of the power and the drop.
+The figures below come from `closure-1` at commit c924442 unless a row
+names another run. Each figure names its run, and the run table in `runs/`
+gives each run's commit. Figures that cross an SRAM rest on the fakeram
+typical-only views and are estimates, and so are the SRAM part of the power
+and the drop.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +1.5 ps, sign-off | `slice-final-3` | met |
-| hold at FF (slice) | 10 ps uncertainty | +12.4 ps, sign-off | `slice-final-3` | met |
-| clock, setup at SS (top) | 1111 ps | +10.7 ps, sign-off, func and slices_off | `top-final-8` | met |
-| hold (top) | 10 ps uncertainty | +2.3 ps at FF, +2.5 ps at TT, +8.0 ps at SS, sign-off, every mode | `top-final-8` | met |
-| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,041.6 ps | `slice-final-3`, `top-final-8` | met |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks | `top-final-8` | met |
-| flat timing of both levels | every mode, SS and FF | -183.3 ps at SS in func and slices_off from `scan_in[2]` into a slice, from up to 1.68 ns of slew on the top's nets into the slices' scan and timeout pins; other modes and FF pass, hold passes everywhere | `make flat-timing` on `top-final-8` and `slice-final-4` | open (pending) |
-| port buffers (top) | a buffer at every port | 13 `scan_out` ports driven by their scan-enable gate | `top-final-8` | open (pending) |
-| SLVT share | at most 35% of cells | slice 18.6% (routed), top 11.5% (routed, after the ECO) | `slice-final-3`, `top-final-8` | met |
-| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `slice-final-3` | met (within 3 points) |
-| channels between slices | at most 10 um | 9.94 um | `top-final-8` | met |
-| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `slice-final-3`, `top-final-8` | met |
-| static drop at 1.25 x workload | 3% in all; slice 0.4%, top 2.0% | slice 0.23%; top VDD 0.95%, VDD_SW 1.06%, VSS 0.92%; SRAMs at their stated power at both levels (sign-off, at the workload) | `slice-final-3`, `top-final-8` | met (estimates) |
+| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-1` | met |
+| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-1` | met |
+| clock, setup at SS (top) | 1111 ps | +25.0 ps, sign-off, func and slices_off | `closure-1` | met |
+| hold (top) | 10 ps uncertainty | +7.4 ps at FF, +8.1 ps at TT, +9.8 ps at SS, sign-off, every mode | `closure-1` | met |
+| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-1` | met |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks; one `scan_out` timed from the wrong clock in shift | `closure-1` | open |
+| flat timing of both levels | every mode, SS and FF | worst setup +22.6 ps (func SS, inside a slice), worst hold +8.5 ps (func FF), every loaded driver annotated | `closure-1` | met |
+| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 95 clamp inputs over 0.32 ns at SS (0.66 ns worst); one clock pin at 102.8 ps | `closure-1` | open |
+| port buffers | a buffer at every port | every port, both levels | `closure-1` | met |
+| SLVT share | at most 35% of cells | slice 18.7%, top 11.1% (target check) | `closure-1` | met |
+| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-1` | met (within 3 points) |
+| channels between slices | at most 10 um | 9.94 um | `closure-1` | met |
+| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-1` | met |
+| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.07%, VDD_SW 1.06%, VSS 1.39% (sign-off) | `closure-1` | met (estimates) |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.19%, VDD_SW 1.62%, VSS 1.33% (slice and top added) | `ir-final-1` on `top-final-8` and `slice-final-4` | met (estimates) |
 | latency, no contention | at most 12 cycles | 11 cycles | bench `test=latency` | met (RTL and gate-level) |
 | ingress throughput | at least 230 Gb/s | 230.42 Gb/s | bench `test=workload` | met (RTL and gate-level) |
-| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,952 placed; top 31,873 synthesized, 38,690 placed | `slice-final-3`, `top-final-8` | the top is about twice its estimate, within its limits file |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | sign-off runs of `slice-final-4` and `top-final-8` | met |
-| coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; slice 100% and 99.2% | sign-off runs | met |
-| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `slice-final-3`, `top-final-8` | met |
-| power-cycle simulation on the final netlists | no unknown output, no loss | pass on the RTL and the synthesized netlists at the freeze; the bench does not run on the flat final netlists | `make power-cycle` | open (pending) |
+| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,956 placed; top 31,873 synthesized, 37,863 placed | `closure-1` | the top is about twice its estimate, within its limits file |
+| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-1` | met |
+| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `make mutants` at 0cb2468 | met |
+| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `make coverage` at 0cb2468 | met |
+| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-1` | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 161 punted while off); UPF read-back: 0 slice outputs through a buffer | `closure-1` | met |
 
 ### Open items
 
-Closed: scan stitching at both levels, clock trees, routing with no DRC
-marker, fill and GDS of both levels, the slice's hand-off views built by
-`make` and read by the top, the UPF, the pin order file, the slice's whole
-sign-off (SIGNOFF PASS), and on the top: setup, hold, slews, clocks,
-crossings, structure, routing, DRC, LVS, drop at the stated SRAM power,
-the RTL comparison and the levels check in its sign-off run; the target
-check, the scan shift, the four-state reset run and the SRAM power
-adjustment on its final netlist and database. Every miss of the top's first
-sign-off run is closed; `runs/top-second-pass.rst` gives each cause and
-change.
+Closed since the last layout: the port buffers (put in by the stitch and
+held by the target check), the slice view's pin limits (inputs 320 ps,
+outputs 71 to 92 fF, in the integration notes), flat timing in every mode
+(with the sign-off SDC files and an annotation check), the power-cycle
+simulation on the final netlists, the static drop at 1.25 times the peak
+workload, the hand-off (`make handoff`, read back by `make handoff-check`),
+the buffer macros facing the datapath (a sixth less wire at global route,
+review rows DR-22 and DR-23), the ECO routed in place, and the tests and
+proofs for the surviving mutants.
 
 Open, each in `signoff/pending` or below:
 
-- `port_buffers` on the top: the stitch puts a scan-enable gate in place of
-  each `scan_out` buffer, and repair put a buffer back on three ports only.
-  The fix (a buffer behind each gate) needs the top's placement again.
-- Flat timing fails at SS in the functional modes on `scan_in` into the
-  slices, because the top's nets into the slices' `scan_in` and
-  `timeout_ticks` pins carry up to 1.68 ns of slew at the slices' first
-  cells: the slice view's inputs have no slew limit, so neither the top's
-  repair nor its sign-off, which reads the view, sees them. The next layout
-  gives the view's inputs a slew limit. The flat run also reads the top's
-  own constraints, not the sign-off file of the test input budgets, and
-  left 1,946 drivers without parasitics.
-- The power-cycle bench does not run on the final netlists, which are flat:
-  it reaches the clamp outputs and the SRAM models by hierarchical name.
-- The top's ECO changes threshold voltage only. Hold buffers on the routed
-  database would need the router to work in place, which it did not do here
-  (it climbed to 808,968 violations); routed again whole, the level lost
-  49 ps of setup on the egress paths. Hold at FF stands at +2.3 ps.
-- `make signoff` was written and its steps were run one by one, but it has
-  not been run whole from a clean checkout.
+- The top's three sign-off misses of `closure-1` and its SRAM power adder.
+  The fixes are committed: clamps placed under their slice pins
+  (`iso_place.tcl`), registers on clock branch nets moved to a leaf
+  (`cts_leaves.tcl`), an SRAM power adder with a margin, and the stitch held
+  to the chain that the constraints name (`FRE_SCAN_RUN_CHAIN`, with a
+  target check). Run `closure-2` (479673e) carries all but the last: in it
+  the stitch ended chain 4 with the `reg_clk` flops while that commit's
+  constraints named chain 2, so its `constrained` check is expected to fail.
+  HEAD holds the stitch to chain 4 and has not been through `make signoff`.
+- The ECO routed in place (`top-eco-1`: setup +29.4 ps and hold +12.3 ps
+  on `top-final-8`) first runs whole in `closure-2`.
+- Release 1.0 waits for a `make signoff` with SIGNOFF PASS at both levels;
+  `signoff run --release` has not been run.
 - Scan test of the top's own flops needs the slice rail on (DR-17).
-- The top's data macros in facing pairs send both macros' read data over
-  the inner macro on M6 alone; global routing converged, but the next
-  floorplan should face each data macro to the datapath.
 
 ### Known weaknesses
 
@@ -105,31 +99,25 @@ Open, each in `signoff/pending` or below:
 - A stale slot waits to expire while egress backpressure keeps its bank's
   record register full, and once the register frees it can take up to 8
   more ticks.
-- The slice's static drop did not change when the SRAMs' stated power was
-  added (0.25% with Liberty's 0.4 mW a macro, 0.23% with 3 mW). Whether the
-  sign-off drop draws the macros' current through their own supply pins was
-  not checked.
-- The power-cycle bench sets the slice outputs and the slice macros unknown
-  while the rail is off, but not the slice's flops. Flops with a reset are
-  cleared by the slice reset; datapath flops without one keep their values
-  from before the power-down.
-- Slice setup at SS closed with 1.5 ps to spare (`slice-final-3`).
+- Two mutants survive because the specification allows them: the register
+  port's reset synchronizer with its first stage never reset (the first
+  access is taken one `reg_clk` edge sooner, which no rule bounds) and
+  `bank_busy[1]` stuck at 0 (`slice_idle` rises one cycle early inside a
+  drain, which no port shows). Two others at the slice were not worked on.
+- The static drop at 1.25 times the workload is scaled through the rails'
+  voltage in a separate sign-off configuration, at TT only; the top draws
+  each slice's current at the middle of its supply pins.
 - Capture is not a timed mode. The `reg_clk` tree is about 0.5 ns earlier
   than the `clk` tree, so `reg_clk` to `clk` paths would miss hold if one
   capture pulse reached both domains at once; shift does not check that
   hold, which rests on no chain passing from `reg_clk` into `clk` (the
-  target check holds it).
-- The egress registers loaded from `out_ready` close setup at SS with about
-  10 ps: an enable net of 62 to 64 loads after the port's 560 ps budget, into
-  registers clocked about 100 ps ahead of the mean arrival. The flow's
-  extraction reads them 16 ps worse than sign-off's, and a second routing of
-  the level moved them by 49 ps.
-- Hold at FF at the top has 2.3 ps to spare, on a scan link into a gated
-  subtree of the completion queue.
-- Three coverage items are not reached (the link queue's second entry in
-  `fre_bufmgr`, one residue arm in `fre_egress`, the TICKS of 7 arm in
-  `fre_sweep`, which `fre_regs` never passes), and some mutants survive.
-  The run record on the testbench, mutants and coverage explains each.
+  target check holds it). The hand-off's scan description says so.
+- One coverage arm stays unreached in `fre_egress` and one in `fre_sweep`
+  (the `TICKS` of 7, which `fre_regs` never passes); the run record on the
+  testbench explains both.
+- The power-cycle simulation on netlists is zero-delay, shortened to 1,200
+  cycles on and 600 off, and some clamp faults (outputs read only with a
+  valid) show only in its UPF read-back.
 
 ## RTL freeze
 
@@ -182,16 +170,19 @@ used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the same as `make ci` |
-| `make ci` | bench, mutants and coverage, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
+| `make ci` | bench, mutants and coverage, mutant proofs, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks below; fails unless every level says SIGNOFF PASS and every check passes |
 | `make slice-final`, `make top-final` | the flow of a level to GDS (the top builds the slice first) |
-| `make top-eco` | the top's ECO on the routed database: setup, slew and hold by threshold voltage, no wire changed |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and pin order in `build/handoff/` |
+| `make top-eco` | the top's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place |
+| `make handoff` | both levels to GDS with their views, then GDS, LEF, Liberty, netlist, SPEF of each corner, SDC of each mode, UPF, pin order, scan description and sign-off results in `build/handoff/` |
+| `make handoff-check` | every hand-off view present and read by KLayout, OpenROAD or OpenSTA; `make handoff-check-bad` shows it failing on bad copies |
 | `make slice-check-final`, `make top-check-final` | utilization, aspect, channels, pin sides, macros, scan chains, routing layers, SLVT share and bumps on the final layouts |
 | `make scan-shift` | shift through every chain of both final netlists (Icarus) |
 | `make xcheck XCHECK_STAGE=6_final` | four-state reset run of both final netlists (Icarus) |
-| `make flat-timing` | both levels flat in OpenSTA from sign-off's netlists and parasitics, every mode at SS and FF |
-| `make power-cycle` | the power-cycle bench on the RTL and the final netlists, its two bad inputs, and the UPF against the netlist |
+| `make flat-timing` | both levels flat in OpenSTA from sign-off's netlists and parasitics, every mode at SS and FF with sign-off's SDC files; fails on an unannotated driver |
+| `make power-cycle` | the power-cycle simulation on the RTL and the final netlists, its bad inputs, and the UPF read back against the netlist |
+| `make ir125` | static drop at 1.25 times the workload at both levels, added along each rail, with maps in `runs/img/` |
+| `make verif` | equivalence proofs of two bank mutants (sby, in CI) |
 | `make check-sram-power` | the SRAM power that sign-off adds, against the last power reports |
 | `make bench`, `make mutants`, `make coverage` | the function checks through the sign-off tool |
 | `make model` | both Murphi models (outside CI, about two minutes) |
