@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set halo [expr {round($::env(FRE_CLAMP_GAP) * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fre_slice"} continue
