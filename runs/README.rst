@@ -328,6 +328,18 @@ only, so every slack here that crosses an SRAM is an estimate.
      - die 442.8 x 341.3, 37,863 cells, drop 1.07 / 1.06 / 1.39%; flat timing,
        power cycle and hand-off pass
 
+   * - ``closure-2``
+     - 479673e
+     - both
+     - ``make signoff`` on ``closure-1``'s build: slice SIGNOFF PASS again;
+       the top stopped in placement repair (an unset variable)
+     - not timed
+     -
+     -
+     -
+     -
+     - stopped after 399 s of the top's layout
+
 Records
 -------
 

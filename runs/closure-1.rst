@@ -100,3 +100,27 @@ The top's three failed checks:
 
 The fixes are in commits d233426 to 479673e; run ``closure-2`` takes the
 build of this run on from the top's synthesis with them.
+
+Run closure-2
+-------------
+
+Run ``closure-2`` was ``make signoff`` at 479673e on the build of
+``closure-1``, which the content stamps let it take on from the top's
+synthesis (the constraints had changed) while the slice stood as built.
+The slice signed off again with the new bench (SIGNOFF PASS, 28 checks).
+The top's layout stopped in the placement's repair after 399 s:
+
+::
+
+    Error: resize.tcl, 5 can't read "::env(MACRO_ROWS_HALO_Y)": no such variable
+    FAILED top_gds (399 s)
+
+The new clamp placement read the floorplan's row halo, which the flow
+clears outside the floorplan stage; it had been tried only in a session
+that kept every variable. It now reads a gap of its own
+(``FRE_CLAMP_GAP``). The run also showed that the stitch's choice of chain
+for the ``reg_clk`` flops moves with the placement: with the same floorplan
+it ended chain 4, where ``closure-1`` had ended chain 2. The stitch now
+takes the chain from the flow (``FRE_SCAN_RUN_CHAIN``). The rest of the run
+was stopped, since its top sign-off would have judged ``closure-1``'s
+layout again.
