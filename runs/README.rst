@@ -293,6 +293,16 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0 (router)
      - SLVT 11.5%; finish and GDS not run
+   * - ``top-eco-2``
+     - d287a5b
+     - fre_top
+     - ECO routed in place on ``closure-1``'s routed top, finish and GDS
+     - +24.8 (sign-off, SS)
+     - 0
+     - +12.1 ps (sign-off, FF), 26 hold cells added
+     - 0
+     - 0 (router)
+     - electrical and clocks stay open as in ``closure-1``
    * - ``ir-final-1``
      - 4c6c031
      - both

@@ -227,3 +227,23 @@ What was not checked
   written database, not from those estimates.
 - The target check also fails on macro orientation, on the unchanged input
   database as well as on the ECO's; the ECO does not move macros.
+
+On the routed top of closure-1
+------------------------------
+
+Run ``top-eco-2`` ran the stage's four sessions, then finish and GDS, at
+d287a5b on the routed top of ``closure-1`` (a copy of its build taken
+before that run's own ECO). The router again ended at zero:
+
+::
+
+    eco: hold repair: setup 25.0 ps at slow, 0 endpoints under 10 ps; hold 12.1 ps at fast, 26.7 ps at slow, 0 endpoints under 12 ps; 95 pins over their slew limit
+    eco: 0 cells to SLVT, 26 cells added, 0 resized, 0 nets removed; 52 nets changed, 0 wires removed, 52 without a wire
+    eco: 0 routing violations
+
+A sign-off run of ``slack``, ``electrical`` and ``clocks`` on the result
+passed all 66 slack items, with setup +24.8 ps at SS and hold +12.1 ps at
+FF, where ``closure-1``'s own ECO had left +25.0 ps and +7.4 ps. The 95 clamp
+inputs over their slew limit and the one clock pin stay, as they must: the
+ECO does not touch the held nets from the slices to their clamps, nor the
+clock tree. ``make top-eco`` itself first runs in the next full run.
