@@ -40,7 +40,7 @@ FRE_FLOORPLAN_SCRIPTS := scan_swap.tcl rc.tcl
 FRE_PLACE_SCRIPTS := rc.tcl supplies.tcl place_report.tcl scan_stitch.tcl
 FRE_CTS_SCRIPTS := rc.tcl cts_pre.tcl cts_post.tcl
 # Scripts of one level only
-fre_top_PLACE_SCRIPTS := resize_pre_top.tcl scan_stitch_top.tcl iso_nets.tcl iso_place.tcl
+fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl iso_nets.tcl
 fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
 # The database that the top's finish step reads: the ECO's (see below)
 fre_top_ROUTED := 5_4_eco.odb

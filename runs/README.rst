@@ -293,6 +293,18 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0 (router)
      - SLVT 11.5%; finish and GDS not run
+   * - ``top-clamps-1``, ``top-clamps-2``
+     - e8ce0bf
+     - fre_top
+     - from ``closure-1``'s global placement with the clamps moved under
+       their slice pins: clock tree repair stopped (ODB-0373), then
+       placement repair stopped (RSZ-3006)
+     - -227.3 at the start of the tree's repair
+     -
+     - not run
+     - not run
+     - not run
+     - clamp placement taken out of the flow again
    * - ``top-eco-2``
      - d287a5b
      - fre_top

@@ -124,3 +124,29 @@ it ended chain 4, where ``closure-1`` had ended chain 2. The stitch now
 takes the chain from the flow (``FRE_SCAN_RUN_CHAIN``). The rest of the run
 was stopped, since its top sign-off would have judged ``closure-1``'s
 layout again.
+
+Clamps under their slice pins: two trials
+-----------------------------------------
+
+Runs ``top-clamps-1`` and ``top-clamps-2`` took ``closure-1``'s globally
+placed top on from the placement's repair with the clamps moved under
+their slice pins (``iso_place.tcl`` at e8ce0bf). The stitch, now held to
+chain 4, ended that chain with the ``reg_clk`` flops as intended.
+
+- ``top-clamps-1``: the placement passed, but the clock tree step's timing
+  repair began at -227.3 ps of setup (``closure-1``: -54.1 ps), on the
+  record queue heads of ``u_cplq`` behind slice 3's clamps, and stopped when
+  a pin swap tried to reconnect a held net:
+  ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net s0_cpl_desc\[28\]``.
+- ``top-clamps-2`` also kept the clamp cells from sizing and pin swaps. The
+  placement's repair then stopped on the clamps' enable net, whose loads it
+  may no longer touch:
+  ``[ERROR RSZ-3006] Failed to insert buffer before loads for net net7185``.
+
+Moving the clamps after global placement puts the long wire on their
+output side, where it costs about 170 ps on the record queue paths, and the
+held nets leave the resizer no room. The clamp placement was taken out of
+the flow again, so the top is placed as in ``closure-1`` and the slew miss
+on the clamp inputs stays open. The next attempt places the clamps before
+global placement, at legal fixed sites under their pins, so that the
+placer arranges their loads around them.

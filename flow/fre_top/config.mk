@@ -73,9 +73,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/iso_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 # Chains are stitched by location once the cells are placed, ahead of repair,
 # and each scan_out is gated by scan_en.
-export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/resize_pre_top.tcl
-# Clamps stand this far (um) below their slice, outside its row halo.
-export FRE_CLAMP_GAP     = 2.0
+export PRE_RESIZE_TCL    = $(FRE_SCRIPTS)/scan_stitch_top.tcl
 # The reg_clk flops end chain 4, whose scan_out the constraints time from
 # reg_clk. Left to location, the stitch picked chain 2 or chain 4 from one
 # placement to the next.
