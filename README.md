@@ -26,9 +26,9 @@ timed another `scan_out` from `reg_clk` than the one whose chain ends on
 the `reg_clk` flops). Flat timing, the power-cycle simulation on the final
 netlists, the scan shift, the four-state reset run, the target checks and
 the hand-off check passed; the SRAM power check failed on a stale adder.
-The design is therefore not signed off. The fixes for all four misses are
-committed after that run; run `closure-2` takes `closure-1`'s build on
-from the top's synthesis with most of them (see Open items).
+The design is therefore not signed off. Fixes for three of the four misses
+are committed after that run, not yet run whole, and the clamp input slews
+stay open (see Open items).
 
 The figures below come from `closure-1` at commit c924442 unless a row
 names another run. Each figure names its run, and the run table in `runs/`
@@ -77,18 +77,26 @@ proofs for the surviving mutants.
 Open, each in `signoff/pending` or below:
 
 - The top's three sign-off misses of `closure-1` and its SRAM power adder.
-  The fixes are committed: clamps placed under their slice pins
-  (`iso_place.tcl`), registers on clock branch nets moved to a leaf
-  (`cts_leaves.tcl`), an SRAM power adder with a margin, and the stitch held
-  to the chain that the constraints name (`FRE_SCAN_RUN_CHAIN`, with a
-  target check). Run `closure-2` (479673e) carries all but the last: in it
-  the stitch ended chain 4 with the `reg_clk` flops while that commit's
-  constraints named chain 2, so its `constrained` check is expected to fail.
-  HEAD holds the stitch to chain 4 and has not been through `make signoff`.
-- The ECO routed in place (`top-eco-1`: setup +29.4 ps and hold +12.3 ps
-  on `top-final-8`) first runs whole in `closure-2`.
+  Committed since: registers on clock branch nets move to a leaf
+  (`cts_leaves.tcl`, which moved the one failing register on `closure-1`'s
+  tree), the SRAM power adder carries a margin (the check passes on
+  `closure-1`'s report), and the stitch ends the chain that the constraints
+  name with the `reg_clk` flops (`FRE_SCAN_RUN_CHAIN`, held by a target
+  check that fails on `closure-1`'s layout). None of these has been through
+  a whole `make signoff` yet; `closure-2` stopped in the top's placement.
+- The clamp inputs' slew (95 pins, 0.66 ns against 0.32 ns at SS). The nets
+  from the slice outputs to their clamps must stay unbuffered, and the
+  placer puts some clamps far from their pin. Moving the clamps under their
+  pins after global placement stopped the resizer twice and cost about
+  170 ps on the record queue paths (`top-clamps-1`, `top-clamps-2`); the
+  next attempt fixes them at legal sites before global placement.
+- The ECO routed in place (`make top-eco`) has run on routed tops
+  (`top-eco-1` on `top-final-8`, `top-eco-2` on `closure-1`: hold at FF
+  +12.1 ps, setup +24.8 ps) but not yet inside a whole `make signoff`.
 - Release 1.0 waits for a `make signoff` with SIGNOFF PASS at both levels;
   `signoff run --release` has not been run.
+- Stage stamps now hash names from the checkout, so the next build starts
+  from synthesis at both levels once.
 - Scan test of the top's own flops needs the slice rail on (DR-17).
 
 ### Known weaknesses
