@@ -150,3 +150,35 @@ the flow again, so the top is placed as in ``closure-1`` and the slew miss
 on the clamp inputs stays open. The next attempt places the clamps before
 global placement, at legal fixed sites under their pins, so that the
 placer arranges their loads around them.
+
+A third trial, ``top-clamps-3``, fixed each clamp at a free site in one of
+the three rows below its slice, as near its pin as the row allows, before
+global placement, and stopped timing repair from swapping pins or cloning
+gates (either would move a held net onto another pin). From
+``closure-1``'s pin placement it went through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``closure-1``
+     - ``top-clamps-3``
+   * - setup after placement (ideal clocks)
+     - +28.6 ps
+     - -52.7 ps (the clamp enable into the record queue heads)
+   * - setup after the tree's repair (flow)
+     - +41.3 ps
+     - +39.7 ps
+   * - hold buffers of the tree's repair
+     - 2,839
+     - 3,827
+   * - setup at global route (flow), overflow
+     - +35.9 ps, 0 after 4 extra iterations
+     - +15.8 ps, 0 after 3
+   * - global route wire
+     - 574,774 um
+     - 565,048 um
+
+The placement's loss is the clamp enable, whose net now spans the whole
+slice row; the tree's repair recovers it. This placement of the clamps is
+in the flow from here on.

@@ -61,6 +61,12 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
+# Timing repair neither swaps pins nor clones gates: on a clamp either
+# would move the held net from its slice output onto another pin
+# (ODB-0373 in the clock tree step of run top-clamps-1).
+export SKIP_PIN_SWAP     = 1
+export SKIP_GATE_CLONING = 1
+
 # place
 # Routed slews came out up to 24% over the estimates (slice, 0.397 ns
 # against the 0.32 ns limit), so repair keeps that much in hand.
@@ -68,7 +74,8 @@ export SLEW_MARGIN       = 25
 export CAP_MARGIN        = 20
 export PLACE_DENSITY     = 0.60
 # Timing-driven global placement buffers long nets, so the nets from the
-# slice outputs to their clamps are held before it.
+# slice outputs to their clamps are held before it, and the clamps are fixed
+# under their pins.
 export PRE_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/iso_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FRE_SCRIPTS)/supplies.tcl
 # Chains are stitched by location once the cells are placed, ahead of repair,
