@@ -305,6 +305,17 @@ only, so every slack here that crosses an SRAM is an estimate.
      - not run
      - not run
      - clamp placement taken out of the flow again
+   * - ``top-clamps-3``
+     - aca05b4
+     - fre_top
+     - from ``closure-1``'s pin placement with the clamps fixed under their
+       slice pins before global placement: global route
+     - +15.8 (flow, SS)
+     - 0
+     - +15.0 ps (flow); 3,827 hold buffers at the tree
+     - 0 after 3 extra iterations
+     - not run
+     - 565,048 um of global route wire
    * - ``top-eco-2``
      - d287a5b
      - fre_top

@@ -86,10 +86,11 @@ Open, each in `signoff/pending` or below:
   a whole `make signoff` yet; `closure-2` stopped in the top's placement.
 - The clamp inputs' slew (95 pins, 0.66 ns against 0.32 ns at SS). The nets
   from the slice outputs to their clamps must stay unbuffered, and the
-  placer puts some clamps far from their pin. Moving the clamps under their
-  pins after global placement stopped the resizer twice and cost about
-  170 ps on the record queue paths (`top-clamps-1`, `top-clamps-2`); the
-  next attempt fixes them at legal sites before global placement.
+  placer put some clamps far from their pin. Moving the clamps after global
+  placement stopped the resizer twice (`top-clamps-1`, `top-clamps-2`); the
+  clamps are now fixed at sites under their pins before global placement,
+  and `top-clamps-3` reached global route with +15.8 ps and no overflow.
+  It has not been through a whole `make signoff`.
 - The ECO routed in place (`make top-eco`) has run on routed tops
   (`top-eco-1` on `top-final-8`, `top-eco-2` on `closure-1`: hold at FF
   +12.1 ps, setup +24.8 ps) but not yet inside a whole `make signoff`.
