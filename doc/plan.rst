@@ -416,7 +416,11 @@ carries signals (about 1,300 tracks over a data macro for 523 nets). A first lay
 a shared channel, so that every data bus crossed an inner macro to reach the
 datapath; global routing then needed four times the iterations and a sixth
 more wire, and lost 52 ps of setup. Each slice's clamps and dispatch registers sit below that
-slice's south edge. The top routes signals to M7, and M8 and M9 carry
+slice's south edge. The nets from the slice outputs to their clamps carry
+no buffer, since while the slice is off its pins float and only the clamp
+may see them, so every clamp is fixed at a site in the three rows under its
+slice pin before global placement (``flow/scripts/iso_nets.tcl``), and
+timing repair neither swaps pins nor clones gates on the top. The top routes signals to M7, and M8 and M9 carry
 ``VDD``, ``VDD_SW`` and ``VSS``. Below them the band has ``VDD`` and ``VSS``
 straps on M5 (5.4 um pitch) and M6, and M7 straps of all three rails at
 10.8 um. Each macro's M4 supply rails meet the M5 straps that run over it,
