@@ -169,7 +169,8 @@ tall as the buffer macro stacks need.
 
 The project needs the tools of the chip machine on the PATH: `signoff` (the
 sign-off command, which judges every level; only its SIGNOFF PASS signs a
-level off), Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and
+level off), Verilator, Icarus Verilog, Yosys with read_slang, SymbiYosys
+(`sby`, with Z3) for the mutant proofs, OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), KLayout and
 Python 3. `make model` also needs Debian's `rumur`. Only the ASAP7 kit is
 used.
