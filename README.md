@@ -26,9 +26,10 @@ timed another `scan_out` from `reg_clk` than the one whose chain ends on
 the `reg_clk` flops). Flat timing, the power-cycle simulation on the final
 netlists, the scan shift, the four-state reset run, the target checks and
 the hand-off check passed; the SRAM power check failed on a stale adder.
-The design is therefore not signed off. Fixes for three of the four misses
-are committed after that run, not yet run whole, and the clamp input slews
-stay open (see Open items).
+The design is therefore not signed off. Fixes for all four misses are
+committed after that run; none has been through a whole `make signoff`,
+and the clamp placement has been tried only as far as global route (see
+Open items).
 
 The figures below come from `closure-1` at commit c924442 unless a row
 names another run. Each figure names its run, and the run table in `runs/`
