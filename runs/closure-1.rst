@@ -182,3 +182,28 @@ gates (either would move a held net onto another pin). From
 The placement's loss is the clamp enable, whose net now spans the whole
 slice row; the tree's repair recovers it. This placement of the clamps is
 in the flow from here on.
+
+``top-clamps-3`` then went on through detailed routing (0 violations) at
+aca05b4's flow. A sign-off run of ``slack``, ``electrical``, ``clocks`` and
+``constrained`` on the routed database, before the ECO, found the clamp
+inputs, the clock pins and the ``scan_out`` budgets all within their
+limits; each of the three pending rows of ``closure-1`` failed only as a
+row under which nothing fails any more:
+
+::
+
+    fail pending/slew/*: nothing fails under the pending row fre_top:electrical:slew/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row fre_top:clocks:slew/*: remove the row
+    fail pending/port_hold: nothing fails under the pending row fre_top:constrained:port_hold: remove the row
+    fail setup/func/SS: -0.007279 ns (at least 0), out_ready to u_egress/hold_beat[71]$_DFFE_PP_/D; 10 of 13750 endpoints miss
+    fail hold/func/FF: -0.002365 ns (at least 0), u_bufmgr/link_next0[32]$_DFFE_PP_/QN to u_bufmgr/u_next3/u_ram/wd_in[2]; 1 of 13739 endpoints miss
+
+Setup (-7.3 ps, the ``out_ready`` enable of the egress registers) and hold
+(-2.4 ps at FF, into a next-pointer macro) are left for the ECO, whose
+first session read them the same way:
+
+::
+
+    eco: before: setup -6.0 ps at slow, 48 endpoints under 10 ps; hold -2.4 ps at fast, 26.5 ps at slow, 42 endpoints under 12 ps; 0 pins over their slew limit
+    eco: hold repair: setup 10.0 ps at slow, 0 endpoints under 10 ps; hold 12.0 ps at fast, 26.5 ps at slow, 0 endpoints under 12 ps; 0 pins over their slew limit
+    eco: 94 cells to SLVT, 42 cells added, 0 resized, 0 nets removed; 85 nets changed, 43 wires removed, 42 without a wire

@@ -27,9 +27,15 @@ the `reg_clk` flops). Flat timing, the power-cycle simulation on the final
 netlists, the scan shift, the four-state reset run, the target checks and
 the hand-off check passed; the SRAM power check failed on a stale adder.
 The design is therefore not signed off. Fixes for all four misses are
-committed after that run; none has been through a whole `make signoff`,
-and the clamp placement has been tried only as far as global route (see
-Open items).
+committed after that run. None has been through a whole `make signoff`, but
+run `top-clamps-3` took the top at the present flow from `closure-1`'s pin
+placement through detailed routing, and a sign-off run of `slack`,
+`electrical`, `clocks` and `constrained` on it found the clamp inputs, the
+clock pins and the `scan_out` budgets within their limits. Before its ECO
+it missed setup by 7.3 ps and hold by 2.4 ps at FF; its ECO had not
+finished routing at this commit, so its result is not signed off.
+`signoff/pending` is empty: every miss of `closure-1` passed in that run or
+in its own check on `closure-1`'s reports.
 
 The figures below come from `closure-1` at commit c924442 unless a row
 names another run. Each figure names its run, and the run table in `runs/`
@@ -44,9 +50,9 @@ and the drop.
 | clock, setup at SS (top) | 1111 ps | +25.0 ps, sign-off, func and slices_off | `closure-1` | met |
 | hold (top) | 10 ps uncertainty | +7.4 ps at FF, +8.1 ps at TT, +9.8 ps at SS, sign-off, every mode | `closure-1` | met |
 | register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-1` | met |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks; one `scan_out` timed from the wrong clock in shift | `closure-1` | open |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks; one `scan_out` timed from the wrong clock in shift; within budget in `top-clamps-3` | `closure-1`, `top-clamps-3` | open until a full run |
 | flat timing of both levels | every mode, SS and FF | worst setup +22.6 ps (func SS, inside a slice), worst hold +8.5 ps (func FF), every loaded driver annotated | `closure-1` | met |
-| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 95 clamp inputs over 0.32 ns at SS (0.66 ns worst); one clock pin at 102.8 ps | `closure-1` | open |
+| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 95 clamp inputs over 0.32 ns at SS (0.66 ns worst) and one clock pin at 102.8 ps in `closure-1`; none over in `top-clamps-3` | `closure-1`, `top-clamps-3` | open until a full run |
 | port buffers | a buffer at every port | every port, both levels | `closure-1` | met |
 | SLVT share | at most 35% of cells | slice 18.7%, top 11.1% (target check) | `closure-1` | met |
 | slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-1` | met (within 3 points) |
@@ -77,21 +83,16 @@ proofs for the surviving mutants.
 
 Open, each in `signoff/pending` or below:
 
-- The top's three sign-off misses of `closure-1` and its SRAM power adder.
-  Committed since: registers on clock branch nets move to a leaf
-  (`cts_leaves.tcl`, which moved the one failing register on `closure-1`'s
-  tree), the SRAM power adder carries a margin (the check passes on
-  `closure-1`'s report), and the stitch ends the chain that the constraints
-  name with the `reg_clk` flops (`FRE_SCAN_RUN_CHAIN`, held by a target
-  check that fails on `closure-1`'s layout). None of these has been through
-  a whole `make signoff` yet; `closure-2` stopped in the top's placement.
-- The clamp inputs' slew (95 pins, 0.66 ns against 0.32 ns at SS). The nets
-  from the slice outputs to their clamps must stay unbuffered, and the
-  placer put some clamps far from their pin. Moving the clamps after global
-  placement stopped the resizer twice (`top-clamps-1`, `top-clamps-2`); the
-  clamps are now fixed at sites under their pins before global placement,
-  and `top-clamps-3` reached global route with +15.8 ps and no overflow.
-  It has not been through a whole `make signoff`.
+- A whole `make signoff` at the present commit. Since `closure-1` the
+  flow moves registers on clock branch nets to a leaf (`cts_leaves.tcl`),
+  derives the SRAM power adder with a margin (the check passes on
+  `closure-1`'s report), ends the chain that the constraints name with the
+  `reg_clk` flops (`FRE_SCAN_RUN_CHAIN`, with a target check that fails on
+  `closure-1`'s layout) and fixes the clamps at sites under their slice
+  pins before global placement, since moving them later stopped the
+  resizer twice (`top-clamps-1`, `top-clamps-2`). `top-clamps-3` shows the
+  top's three misses gone after detailed routing; its setup (-7.3 ps) and
+  hold (-2.4 ps at FF) before the ECO are the ECO's to close.
 - The ECO routed in place (`make top-eco`) has run on routed tops
   (`top-eco-1` on `top-final-8`, `top-eco-2` on `closure-1`: hold at FF
   +12.1 ps, setup +24.8 ps) but not yet inside a whole `make signoff`.
