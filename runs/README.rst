@@ -309,13 +309,14 @@ only, so every slack here that crosses an SRAM is an estimate.
      - aca05b4
      - fre_top
      - from ``closure-1``'s pin placement with the clamps fixed under their
-       slice pins before global placement: global route
-     - +15.8 (flow, SS)
-     - 0
-     - +15.0 ps (flow); 3,827 hold buffers at the tree
+       slice pins before global placement: detailed route, sign-off of
+       slack, electrical, clocks and constrained before the ECO
+     - -7.3 (sign-off, SS, before the ECO); +15.8 at global route (flow)
+     - -39.3
+     - -2.4 ps (sign-off, FF, before the ECO); 3,827 hold buffers at the tree
      - 0 after 3 extra iterations
-     - not run
-     - 565,048 um of global route wire
+     - 0 (router)
+     - no slew, clock slew or port budget miss; ECO not finished
    * - ``top-eco-2``
      - d287a5b
      - fre_top
