@@ -1,12 +1,11 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reading the
-requirements and the plan and working concrete cases through it. Each finding
-below came with a failing case and was fixed in the plan or in the
-specification. The last column names the testbench run or flow run that
-covers it. Runs that need a routed layout come with the first full pass and
-are marked so.
+Rows DR-1 to DR-13 were found in the plan before design work, and DR-14 to
+DR-23 in later changes to it. Each row gives its failing case. Where nothing
+was changed, the fix column gives the reason. The last column names the
+testbench run or flow run that covers it. Runs that need a routed layout
+come with the first full pass and are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +93,10 @@ are marked so.
        ``ir-place-1`` and ``ir-place-3``); sign-off ``ir`` at both levels
        (first full pass)
    * - DR-8
-     - Every SRAM input has a 50 ps hold, so a write-back flop beside a macro
-       needed three to five hold buffers a pin at FF, thousands a level, and
-       none were in the budgets.
+     - Every SRAM input has a 50 ps hold in the typical-only SRAM view (an
+       estimate), so a write-back flop beside a macro needed three to five
+       hold buffers a pin at FF, thousands a level, and none were in the
+       budgets.
      - medium
      - Each SRAM is clocked from an earlier point of the register tree by a
        fixed offset sized at FF. Hold and scan growth are in the area budget.
@@ -145,7 +145,8 @@ are marked so.
      - Frames of 104 bytes sent as fragments of 40 and 64 bytes need five
        output cycles per four ingress beats with one output register, since a
        frame's tail and the next frame's first beat cannot overlap. Egress
-       ran at about 184 Gb/s and ``in_ready`` fell with ``out_ready`` high.
+       then carries four beats in five cycles, about 184 Gb/s (four fifths
+       of 230 Gb/s), and ``in_ready`` falls with ``out_ready`` high.
      - medium
      - A one-beat holding register ahead of the output register, bypassed
        when empty, lets the walker go on while a tail is pending.
@@ -153,10 +154,11 @@ are marked so.
    * - DR-14
      - After the first full pass the port's ``out_ready`` (560 ps budget)
        still reached every SRAM enable and its clock gate enable, which the
-       SRAM clock tap runs 140 ps ahead of the registers. Worked at SS the
-       path left about +60 ps with LVT gates and -27 ps with RVT, and the
-       SRAM pins sat 83 to 140 ps off the mean clock arrival of the port's
-       registers. The top's clock tree run showed -210 ps at a gate enable.
+       SRAM clock tap runs 140 ps ahead of the registers. Timed at SS, the
+       path had about +60 ps of slack with LVT gates and -27 ps with RVT,
+       and the SRAM pins sat 83 to 140 ps off the mean clock arrival of the
+       port's registers (estimates on the typical-only SRAM views). Run
+       ``top-cts-3`` showed -210 ps at a gate enable.
      - high
      - The buffer manager reads the macro on ``rd_now`` or ``rd_on_pop``
        whether or not the port takes the beat. Without the pop the read data
@@ -166,9 +168,9 @@ are marked so.
        ``test=backpressure`` and ``test=workload``
    * - DR-15
      - The ``ICGx4`` that drives each SRAM clock pin was chosen on delay.
-       Into the 25 fF pin its output slew estimates at 51 to 70 ps at TT
-       (RVT and wire included), against sign-off's 60 ps clock-pin limit,
-       and 78 to 95 ps at SS.
+       Read from the kit's Liberty tables, its output slew into the 25 fF
+       pin is 51 to 70 ps at TT (RVT and wire included), against sign-off's
+       60 ps clock-pin limit, and 78 to 95 ps at SS.
      - medium
      - None yet: the slice passed sign-off's clock-pin slew check with the
        LVT gate. The SDC sets no clock-path slew limit, so no slew at SS is
@@ -180,7 +182,8 @@ are marked so.
        the chains empty.
      - low
      - No change: the flow swaps flops and clock gates by its own database
-       scripts, which that list does not bind. The plan says so.
+       scripts, which that list does not bind. The Ischia-FRE
+       specification says so in section Clocking.
      - target check ``scan flops`` and the scan shift simulation
    * - DR-17
      - Every top chain enters through a slice chain and its clamp. With the
@@ -191,26 +194,26 @@ are marked so.
      - None in this design: scan test needs both rails on, as the shift
        mode's constraints assume. A bypass of each slice chain in
        ``fre_iso`` would lift this and is listed as an open item.
-     - not covered; listed in the README
+     - not covered; an open item (Ischia-FRE, section Open items)
    * - DR-18
      - The one-column slice floorplan fits only ``BANKS`` = 2. Three or four
        banks need a column of 281 or 374 um against a slice of about 232 or
        263 um.
      - low
-     - ``BANKS`` is 2 since the first synthesis, and the plan says the
-       column is for two banks.
+     - ``BANKS`` is 2 since the first synthesis, and the Ischia-FRE
+       specification, section Floorplan and power grid, says the column is
+       for two banks.
      - target check ``macro orientation``
    * - DR-19
      - Every load of the egress output, holding and residue registers waits
        on ``out_ready`` through the pop, and those registers sat behind clock
        gates whose clock pins the tree put 206 ps ahead of the mean register
-       arrival. The gate enable path was -12.9 ps after the clock tree and
-       -98.7 ps at global routing (``top-final-6``), with 1,277 endpoints
-       failing.
+       arrival. The gate enable path was -10.4 ps after the clock tree's
+       repair and -98.7 ps at global routing (``top-final-6``), with 1,277
+       endpoints failing.
      - high
      - The registers load on enables, under the same conditions, and have no
-       clock gate. A cycle-by-cycle review of this change and of DR-14 found
-       no fault.
+       clock gate.
      - top sign-off ``slack``; bench runs ``test=backpressure``,
        ``test=unaligned`` and ``test=workload``
    * - DR-20
@@ -224,14 +227,16 @@ are marked so.
      - Each top ``scan_out`` is gated by ``scan_en``. Hold from ``reg_clk``
        into ``core_clk`` is not checked in shift: no chain takes that way,
        which the target check holds on every layout, and shift loads no data
-       input. Capture is not a timed mode, and the README lists that the two
-       domains need their capture pulses apart.
+       input. Capture is not a timed mode, and the integration notes,
+       section Test, say that the two domains need their capture pulses
+       apart.
      - top sign-off ``crossings`` and ``slack``; target check ``scan clock
        changes`` and its bad input in ``tests/cases/scan``
    * - DR-21
      - The flow held ``test_mode`` at 0 by case analysis, and repair skips
        such a net, so it crossed the die unbuffered: 0.84 ns of slew at the
-       port and up to 2.63 ns at the reset bypass gates.
+       port and up to 2.63 ns at the reset bypass gates (run
+       ``top-final-7``, sign-off ``electrical``).
      - medium
      - The top's placement repair step frees ``test_mode``; timing repair
        still sees it held.
@@ -240,12 +245,14 @@ are marked so.
      - The changed buffer macro floorplan (every pin edge towards the
        datapath) left the plan without a way for the top's grid, on M8 and
        M9 only, to reach the macros' M4 supply rails or the slices' M6 pins.
-       Fed from the macro ends alone, a 256x256 macro at 6 mW would drop
-       about 58 mV per rail against the top's 14 mV share.
+       Fed from the macro ends alone, a 256x256 macro at its stated 6 mW
+       would drop about 58 mV per rail against the top's 14 mV share (an
+       estimate, like the stated power).
      - medium
-     - The plan now states the band's M5 and M6 straps, which meet each
-       macro's M4 rails over it, and the M7 straps that meet the slices' M6
-       pins. The grid script already had them.
+     - The Ischia-FRE specification, section Floorplan and power grid, now
+       states the band's M5 and M6 straps, which meet each macro's M4 rails
+       over it, and the M7 straps that meet the slices' M6 pins. The grid
+       script already had them.
      - top sign-off ``grid`` and ``ir``; the flow's connectivity check in
        the final report (every shape on ``VDD``, ``VDD_SW`` and ``VSS``
        connected in run top-final-8)
@@ -254,7 +261,7 @@ are marked so.
        M7, but M6 is the only horizontal signal layer there, so the crossing
        has one layer: 1,312 tracks over a 256x256 macro for 523 nets.
      - low
-     - The plan names M6 and the track count. About 40% of the tracks
-       suffice.
+     - The specification's section Floorplan and power grid names M6 and
+       the track count. About 40% of the tracks suffice.
      - global routing of run top-facing-1 (M6 75% used over the inner data
        macros, no overflow)

@@ -220,18 +220,18 @@ Protocol model check
 --------------------
 
 Reassembly is the ordering and replay rules of the slot protocol, so two
-Murphi models check it (``make model``, rumur, about two minutes). Both pass
-with no error, no deadlock, and every fragment still able to leave from
-every reachable state. ``make -f model/model.mk model-rules`` takes each
-rule below out in turn and shows that the checker then finds a
-counterexample.
+Murphi models check it (``make model``, rumur, about two minutes). In run
+``model-1`` both pass with no error, no deadlock, and every fragment still
+able to leave from every reachable state.
+``make -f model/model.mk model-rules`` takes each rule below out in turn and
+shows that the checker then finds a counterexample (run ``model-rules-1``).
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - size
-     - states
+     - states (run ``model-1``)
    * - ``model/slot_protocol.m``, the messages
      - one slice, two banks of one slot, two keys, six fragments of a 4-unit
        frame, two descriptors a slot, an input queue of 2, one record credit,
@@ -298,13 +298,16 @@ by the insertion delay in the slices' timing views.
 Each SRAM's clock gate leaves the clock net before the tree is built and hangs
 on the register tree afterwards, at a tap that is early by a fixed offset
 (``FRE_SRAM_CLOCK_OFFSET``, 140 ps at SS). The write-back registers drive the
-SRAM inputs directly, and the macros want 50 ps of hold, so with the SRAM
-clocked with the registers each input would need three to five hold buffers
-at FF. The offset must also cover the gate's own delay after the tap. The
-RTL's ``ICGx1`` takes 134 ps at SS into the macro's 25 fF clock pin, so the
-flow swaps each SRAM gate for an ``ICGx4`` (57 ps). The slice's register tree
-is only about 270 ps deep, so 140 ps puts the gates on the root buffer's
-output, and the SRAM clock arrives about 90 ps ahead of the registers at SS.
+SRAM inputs directly, and the macros want 50 ps of hold (an estimate from
+the typical-only SRAM views), so with the SRAM clocked with the registers
+each input would need three to five hold buffers at FF. The offset must also
+cover the gate's own delay after the tap. The RTL's ``ICGx1`` takes 134 ps at
+SS into 30 fF, a little more than the macro's 25 fF clock pin, so the flow
+swaps each SRAM gate for an ``ICGx4`` (57 ps, run ``gate-probe-1``). The
+slice's register tree is only about 270 ps deep, so 140 ps puts the gates on
+the root buffer's output, and the SRAM clock arrives about 90 ps ahead of the
+registers at SS (an estimate, since the macro's clock pin load comes from its
+typical-only view).
 Hold repair may also use the kit's ``HB`` delay cells, which the platform's
 list of cells not to use would bar; one ``HB4`` gives about the delay of
 three buffers at FF. The gate and scan flop swaps are database edits of our
@@ -320,7 +323,8 @@ cell, and made again.
 At the top, a register that the tree builder left more than 50 um from its
 leaf buffer moves to the nearest leaf of the same tree
 (``flow/scripts/cts_leaves.tcl``), after a leaf with two flops 130 um apart
-gave 125 ps of clock slew at TT against the 60 ps limit.
+gave 125 ps of clock slew at TT against the 60 ps limit (run
+``top-final-7``).
 
 The top's last setup, slew and hold misses are repaired on the routed
 database and routed in place (``flow/scripts/eco.tcl``, ``make top-eco``).
@@ -331,8 +335,8 @@ delay cells take hold to 12 ps. Only the new and resized cells are
 legalised, and only the nets whose pins changed lose their wires and are
 routed again. The parasitics are extracted in sessions of their own, since
 the extraction rewrites every wire in memory and drops the router's patches
-(a router run after it climbed to 808,968 violations on an unchanged
-database).
+(a router run after it climbed to 808,968 violations in run
+``top-eco-trial-1``).
 
 The ``reg_clk`` domain holds only the port, its reset synchronizer and the
 acknowledge synchronizer. The request level crosses into ``core_clk`` through
@@ -415,7 +419,8 @@ cross the inner macro on M6, the one horizontal layer above the macro that
 carries signals (about 1,300 tracks over a data macro for 523 nets). A first layout turned each pair to face
 a shared channel, so that every data bus crossed an inner macro to reach the
 datapath; global routing then needed four times the iterations and a sixth
-more wire, and lost 52 ps of setup. Each slice's clamps and dispatch registers sit below that
+more wire, and lost 52 ps of setup (``top-final-8`` against run
+``top-facing-1``). Each slice's clamps and dispatch registers sit below that
 slice's south edge. The nets from the slice outputs to their clamps carry
 no buffer, since while the slice is off its pins float and only the clamp
 may see them, so every clamp is fixed at a site in the three rows under its
@@ -462,19 +467,19 @@ Budgets
 Setup at SS with 5% derate on cells and nets, 10% on the SRAMs' typical-only
 views and 30 ps of uncertainty leaves the bank read path (about 240 ps of
 derated macro clock-to-output, then bypass, compare and merge) about 750 ps of
-logic and wire. Ingress inputs and egress outputs go straight to and from
-flops at the pins, with 611 ps and 551 ps left of the period after the port
+logic and wire. Both figures are estimates from the typical-only SRAM
+views. Ingress inputs and egress outputs go straight to and from flops at
+the pins, with 611 ps and 551 ps left of the period after the port
 budgets. ``out_ready`` reaches only flops, through the walker and the
 buffer manager's release, never an SRAM pin. Top-to-slice buses are
 registered at both ends.
 
 Static drop is limited to 3% at 1.25 times the peak workload, which is 2.4% at
 the workload that sign-off simulates. The levels' drops add, so the slice
-gets 0.4% and the top 2.0%. Each SRAM counts at the power the requirements
-state for it (3 mW per 64x256, 6 mW per 256x256 and 1.5 mW per 256x32, all
-estimates). Its Liberty already charges every clock edge, so the project adds
-only the stated figure less what Liberty gives at the workload, never below
-zero.
+gets 0.4% and the top 2.0%. Each SRAM counts at a stated power of 3 mW per
+64x256, 6 mW per 256x256 and 1.5 mW per 256x32 (all estimates). Its Liberty
+already charges every clock edge, so the project adds only the stated figure
+less what Liberty gives at the workload, never below zero.
 
 The cell estimates are 22,000 per slice and 17,000 in the top. The slice
 outline is sized for its synthesized cells with scan flops at 1.25 times
@@ -483,8 +488,9 @@ repair, at 52% utilization. ``BANKS`` is
 set after the first synthesis to come nearest 22,000 cells per slice.
 
 The top came out at about twice its estimate of 17,000 cells. Its planned
-size is now about 32,000 synthesized cells (31,885 at the RTL freeze, run
-top-final-8), made up as follows.
+size is 34,000 synthesized cells. At the RTL freeze it has 31,873 by
+sign-off's count and 31,885 in the split by unit below (run
+``top-final-8``).
 
 .. list-table::
    :header-rows: 1
@@ -521,4 +527,4 @@ top-final-8), made up as follows.
      - power sequencer, synchronizers, reset synchronizers
 
 The placed top holds about 38,700 cells, with scan, the clock tree, repair
-and hold buffers.
+and hold buffers (38,690 in run ``top-final-8``).

@@ -7,7 +7,8 @@ cells and nets, 10% on the SRAMs and 30 ps of uncertainty. From the clock
 tree on it is the flow's own figure at that stage, and for a routed level
 the sign-off command's, from extracted parasitics, at SS for setup and FF
 for hold. The SRAM figures rest on the fakeram abstract views, typical
-only, so every slack here that crosses an SRAM is an estimate.
+only, so every slack that crosses an SRAM, and every power and drop figure,
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,18 @@ only, so every slack here that crosses an SRAM is an estimate.
      - not run
      - not run
      - drop 2.64% VDD, 3.08% VDD_SW, five bumps off their net
+   * - ``ir-place-2``
+     - a17840d (``ir_grid_trial.tcl`` of 04a67c6)
+     - fre_top
+     - static drop at placement on a trial M9 grid (an analysis of a rebuilt
+       copy, not a flow run)
+     - not timed
+     -
+     - not run
+     - not run
+     - not run
+     - drop 1.66% VDD, 1.54% VDD_SW, 1.47% VSS, every bump on a strap of
+       its net
    * - ``ir-place-3``
      - 04a67c6
      - both
@@ -102,6 +115,16 @@ only, so every slack here that crosses an SRAM is an estimate.
      - not run
      - not run
      - 2,508,177 and 1,222,499 states, no error
+   * - ``model-rules-1``
+     - 0aee5e7
+     - slice protocol
+     - Murphi models with one rule taken out at a time
+     - not timed
+     -
+     - not run
+     - not run
+     - not run
+     - a counterexample for each of the twelve rules
    * - ``sram-place-1``
      - a17840d
      - both
@@ -132,6 +155,26 @@ only, so every slack here that crosses an SRAM is an estimate.
      - not run
      - not run
      - SRAM offset 180 ps, gates on the root net
+   * - ``slice-cts-2-repair``
+     - 810c4f6 (scratch session)
+     - fre_slice
+     - clock tree repair of ``slice-cts-2`` again with a 40% buffer limit
+     - -10.3 (both corners)
+     - -22.6
+     - +15.0 ps, 4,332 buffers
+     - not run
+     - not run
+     - SRAM offset 180 ps, gates on the root net
+   * - ``gate-probe-1``
+     - none (kit Liberty only)
+     - cells
+     - one-cell delay probe in OpenSTA
+     - not timed
+     -
+     - not run
+     - not run
+     - not run
+     - ``ICGx1`` 134 ps, ``ICGx4`` 57 ps at SS into 30 fF
    * - ``cts2-a140``, ``-b100``, ``-c140``
      - 1229eff (scratch hooks)
      - fre_slice
@@ -159,7 +202,8 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 
      - 
      - 
-     - about 14,900 congested cells after 30 iterations
+     - about 14,900 congested cells in the last report; stopped after 30
+       extra iterations and 23 of a second round
      - not run
      - macros in facing pairs across a channel
    * - ``fp2-column``
@@ -192,6 +236,16 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0
      - 21,952 cells, 50.1%, drop 0.23%
+   * - ``top-cts-1``
+     - c050b67
+     - fre_top
+     - clock tree, stopped
+     - not reached
+     -
+     - not reached
+     - not run
+     - not run
+     - slice clock pins at 7 to 11 ns (view from the placed slice)
    * - ``top-cts-2``
      - 2b3dd91
      - fre_top
@@ -242,6 +296,18 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0
      - 0 (router)
      - die 442.8 x 341.3
+   * - ``top-eco-trial-1``
+     - before de46c8a (first ECO script, routed in place)
+     - fre_top
+     - ECO on the routed database of ``top-final-7``, detailed route in
+       place stopped
+     - not timed
+     -
+     - -3.2 ps before the ECO (flow); 107 hold buffers and one slew buffer
+       added
+     -
+     - 808,968 router violations at 40% of the first pass
+     -
    * - ``top-final-8``
      - 7cb2032
      - fre_top
@@ -328,7 +394,7 @@ only, so every slack here that crosses an SRAM is an estimate.
      - 0 (router)
      - electrical and clocks stay open as in ``closure-1``
    * - ``ir-final-1``
-     - 4c6c031
+     - 5ce1207 (scripts and configurations of 61060b8)
      - both
      - static drop at 1.25 times the workload on ``top-final-8`` and
        ``slice-final-4`` (sign-off's ir check)

@@ -6,7 +6,8 @@ empty build folder, eight flow threads. It took 8,058 s (2 h 14 min) of
 wall time. It was the first whole run of the target, and the first layout
 with the buffer macros facing the datapath, the port buffers put in by the
 stitch, the slice view's pin limits and the slice outputs held unbuffered
-to their clamps.
+to their clamps. Slack that crosses an SRAM, and the SRAM part of the power
+and the drop, rest on the fakeram typical-only views and are estimates.
 
 ::
 
@@ -33,7 +34,37 @@ Results
 ::
 
     SIGNOFF PASS fre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL fre_top (not signed off): 26 passed; failed: clocks, electrical, constrained
+    SIGNOFF FAIL fre_top (not signed off): 26 passed; failed: clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
+Six checks did not apply to the slice and five to the top. Each report
+gives the reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - levels
+     - reason in the report
+   * - ``frozen``
+     - both
+     - the configuration freezes nothing (it has no ``[frozen]`` table)
+   * - ``antenna``
+     - both
+     - the kit has no antenna rules
+   * - ``rebuilt``
+     - both
+     - no rebuilt view is listed
+   * - ``levels``
+     - slice
+     - no macro of the slice is a hardened block (its macros are the
+       SRAMs). The check ran and passed at the top
+   * - ``faults``
+     - both
+     - no fault is listed for this run
+   * - ``record``
+     - both
+     - the run wrote its 15 figures to ``runs/signoff.csv`` instead of
+       comparing them
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +78,27 @@ Results
    * - top setup at SS, hold at FF
      - +10.7 ps, +2.3 ps
      - +25.0 ps, +7.4 ps
+   * - top hold at TT and SS, func
+     - +2.5 ps, +8.0 ps
+     - +8.1 ps, +9.8 ps (also the worst over every mode)
+   * - top setup at SS in shift
+     - +1,041.6 ps
+     - +1,064.5 ps
    * - top port buffers
      - 13 ports without one
      - 0
    * - top placed cells, routed wire
      - 38,690, not recorded
      - 37,863, 504,869 um
+   * - SLVT share (target check)
+     - slice 18.6%, top 11.5%
+     - slice 18.7%, top 11.1%
+   * - slice utilization after routing (target check)
+     - 50.1%
+     - 50.1%
+   * - power at TT on the workload, top (macros) and slice
+     - 122.8 mW (106.7 mW), 19.2 mW
+     - 121.4 mW (106.2 mW), 19.2 mW (estimates)
    * - drop at the workload, top (VDD, VDD_SW, VSS)
      - 0.95, 1.06, 0.92%
      - 1.07, 1.06, 1.39% (estimates)
@@ -61,7 +107,8 @@ Results
      - +22.6 ps (func SS), +8.5 ps (func FF)
    * - power-cycle simulation on the final netlists
      - passes, UPF read-back fails (336 buffered clamp inputs)
-     - passes, UPF read-back passes (0 through a buffer)
+     - passes (691 fragments, 264 punts of which 161 ``POWER``), UPF
+       read-back passes (0 through a buffer)
 
 Flat timing passed in every mode at SS and FF, with every loaded driver
 annotated; its worst setup is the slice's own path and its worst hold the
@@ -82,24 +129,28 @@ The top's three failed checks:
 
 - The nets from the slice outputs to their clamps were held unbuffered, as
   they must be, but the placer had left some clamps far from their slice
-  pin. Each clamp now moves under its pin before the placement's repair
-  (``flow/scripts/iso_place.tcl``).
+  pin. Each clamp is now fixed at a free site in one of the three rows
+  under its slice pin before global placement
+  (``flow/scripts/iso_nets.tcl``). The trials below show how this was
+  reached.
 - The tree builder hung one register on a branch net 114 um from its
   buffer. ``flow/scripts/cts_leaves.tcl`` now moves registers on branch
   nets to a leaf too; on this run's tree it moved that one to a leaf 4 um
   away.
 - With the facing macros the stitch ended chain 2, not chain 4, with the
   ``reg_clk`` flops, while the constraints timed ``scan_out[4]`` from
-  ``reg_clk``. The constraints now name chain 2, and the target check fails
-  when the chain that changes clock is not the one they name (it fails on
-  this run's layout with the old value 4).
+  ``reg_clk``. The stitch now ends the chain that the flow names
+  (``FRE_SCAN_RUN_CHAIN``, chain 4) with the ``reg_clk`` flops. The target
+  check fails when another chain changes clock, and it fails on this run's
+  layout, where chain 2 does.
 - ``check-sram-power`` failed because the data macros' Liberty power moved
   from 1.632 to 1.501 mW with the layout, leaving each one 0.131 mW under
   its stated 6 mW. The adder now carries a margin above the exact figure
   and the check accepts any adder between the two.
 
-The fixes are in commits d233426 to 479673e; run ``closure-2`` takes the
-build of this run on from the top's synthesis with them.
+The first fixes went into commits d233426 to 479673e, and run ``closure-2``
+took the build of this run on from the top's synthesis with them. The clamp
+and chain fixes changed again after it, as the sections below describe.
 
 Run closure-2
 -------------

@@ -18,8 +18,8 @@ at each level. Slice mutants are applied to all four slice instances.
    :header-rows: 1
 
    * - level
-     - all modules (bar 26 of 30)
-     - control logic (bar 14 of 20)
+     - all modules (at least 26 of 30 killed)
+     - control logic (at least 14 of 20 killed)
    * - top, first run
      - 25
      - 19
@@ -70,8 +70,8 @@ Coverage
    :header-rows: 1
 
    * - level
-     - lines (bar 90%)
-     - branches (bar 90%)
+     - lines (at least 90%)
+     - branches (at least 90%)
    * - top
      - 99.45% (909 of 914)
      - 99.15% (464 of 468)
@@ -137,8 +137,13 @@ Four survivors of the freeze draw were taken up again: the register port's
 reset synchronizer, ``bank_busy[1]`` in the slice's idle status, and the two
 ``fre_bank`` terms listed above as redundant. The buffer manager's second
 link-queue entry, which no run reached, got a directed test at the same time.
-Every new check was run once on a bad copy of the RTL outside the repository
-and failed there, while the bench before these tests passed the same copy.
+The two proofs keep their bad inputs in ``tests/cases/verif``, and
+``make verif`` runs them every time. The three new bench checks (the held
+request through a reset, the drain against an execute cycle and the second
+link-queue entry) have no kept bad input. Each was seen to fail only once,
+on a bad copy of the RTL outside the repository that the bench before these
+tests passed, and its section below gives the message. That run is not
+kept.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -275,8 +280,8 @@ Mutants after these tests
    :header-rows: 1
 
    * - level
-     - all modules (bar 26 of 30)
-     - control logic (bar 14 of 20)
+     - all modules (at least 26 of 30 killed)
+     - control logic (at least 14 of 20 killed)
      - survivors
    * - top, before
      - 28
@@ -297,8 +302,10 @@ Mutants after these tests
      - 8 (invisible at the ports), 110 (proved equivalent), 18 and 94 as
        before
 
-Both levels pass their bars. Survivors 18 and 94 were not taken up here and
-stay as the list above describes them.
+Both levels meet their limits. Survivors 18 and 94 got no new test, because
+18 changes ``cpl_*`` only while ``cpl_valid`` is low and 94 changes only the
+first, partial pressure pass, which no rule of the specification tells
+apart.
 
 ``make coverage`` after these tests reaches the link queue's second entry, so
 ``fre_bufmgr.v`` no longer appears among the lines not reached:
@@ -307,8 +314,8 @@ stay as the list above describes them.
    :header-rows: 1
 
    * - level
-     - lines (bar 90%)
-     - branches (bar 90%)
+     - lines (at least 90%)
+     - branches (at least 90%)
      - not reached
    * - top
      - 99.78% (918 of 920)

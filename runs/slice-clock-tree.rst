@@ -12,8 +12,8 @@ Clock gate and hold cells
 -------------------------
 
 The RTL's ``ICGx1`` drives the macro's 25 fF clock pin. A one-cell probe at
-30 fF (OpenSTA on the kit's Liberty) gave these delays from ``CLK`` to
-``GCLK``, and the delay cells' at 2 fF:
+30 fF (run ``gate-probe-1``, OpenSTA on the kit's Liberty) gave these delays
+from ``CLK`` to ``GCLK``, and the delay cells' at 2 fF:
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +102,10 @@ macros:
 
 The macros block M1 to M4, so over them only M5 is left, and the channel had
 to carry all 2,048 macro pins of both banks and the 256-bit issue buses to
-bank 0. The run was stopped. A trial with the four macros in one column on
-the west edge, all mirrored to face east (``build/fp2``), routed globally with
-no overflow in 13 s, and its placed slack was better too:
+bank 0. The run was stopped. Run ``fp2-column``, a trial with the four
+macros in one column on the west edge, all mirrored to face east
+(``build/fp2``), routed globally with no overflow in 13 s, and its placed
+slack was better too:
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,8 @@ no overflow in 13 s, and its placed slack was better too:
      - wire (um)
    * - facing pairs across a channel
      - +41.9
-     - overflow after 60 iterations, stopped
+     - overflow after 30 extra iterations and 23 of a second round,
+       stopped
      - not reached
    * - one column on the west edge
      - +64.9

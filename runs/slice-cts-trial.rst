@@ -114,10 +114,10 @@ no split by corner until the step completes.
 The SRAM pins were no longer the worst at the start. They first led the
 repair at -38.4 ps (iteration 140), against -114.2 ps in ``slice-cts-1``.
 
-A scratch session in ``build/cts/`` repeated the step with the same scripts
-and ``repair_timing -max_buffer_percent 40``, and closed hold with 4,332
-buffers, 28 more than the limit allowed. Its figures after repair are the
-worst over both corners:
+Run ``slice-cts-2-repair``, a scratch session in ``build/cts/``, repeated the
+step with the same scripts and ``repair_timing -max_buffer_percent 40``, and
+closed hold with 4,332 buffers, 28 more than the limit allowed. Its figures
+after repair are the worst over both corners:
 
 .. list-table::
    :header-rows: 1

@@ -92,12 +92,13 @@ Second run
 The drop did not rise when the SRAMs' stated power was added (11.6 mW more in
 all). The sign-off check's report gives no split by instance for the drop, so
 whether it draws the macros' current through their own supply pins was not
-checked here. That is listed as a weakness in the README.
+checked here. The record on the static drop at 1.25 times the peak workload,
+section Where the macros draw their current, settles this.
 
-Own checks on the final netlist (``6_final.v``): the four-state reset run
-(``make xcheck XCHECK_STAGE=6_final``, slice part) passed in 11 s, and the
-shift through all four chains (``scripts/scan_shift.py``) passed in 10 s.
-The SRAM power adjustment was derived from the first run's power report
+The project's own checks on the final netlist (``6_final.v``): the four-state
+reset run (``make xcheck XCHECK_STAGE=6_final``, slice part) passed in 11 s,
+and the shift through all four chains (``scripts/scan_shift.py``) passed in
+10 s. The SRAM power adjustment was derived from the first run's power report
 (Liberty gives 0.385 mW per 64x256 at the workload, so 2.615 mW is added) and
 checked against the second run's.
 

@@ -12,11 +12,13 @@ sum on each rail.
 Run ``ir-final-1`` analysed the final databases of ``top-final-8`` and
 ``slice-final-4`` (copies of ``build/`` kept with their sign-off outputs,
 whose hashes match what those sign-off runs read) at 1.25 times the
-workload's power with
-sign-off's own ``ir`` check, and then added the levels up at each slice. The
-working tree was at commit 5ce1207. Every figure below rests on the SRAM
-powers that the specification states and on the fakeram abstract views,
-which are typical only, so all of them are estimates.
+workload's power with sign-off's own ``ir`` check, and then added the levels
+up at each slice. The working tree was at commit 5ce1207, with the scripts
+and sign-off configurations that commit 61060b8 then added. The constraints,
+RTL and power settings that the check reads are the same at both commits.
+Every figure below rests on the SRAM powers that the specification states
+and on the fakeram abstract views, which are typical only, so all of them
+are estimates.
 
 Workload
 --------
@@ -142,8 +144,9 @@ Sign-off's lines for the two runs (percentages of 0.56 V):
     pass drop/VDD: 1.4855 % (at most 2), 8.32 mV at u_bufmgr/place8115 (135.891, 74.79)
 
 The figures at the workload come from the sign-off runs of ``top-final-8``
-and ``slice-final-4``. The levels' shares are the plan's 0.4% and 2.0% at
-the workload, so 0.5% and 2.5% at 1.25 times it.
+and ``slice-final-4``. The levels' shares are 0.4% and 2.0% at the workload
+(the Ischia-FRE specification, section Budgets), so 0.5% and 2.5% at 1.25
+times it.
 
 .. list-table::
    :header-rows: 1

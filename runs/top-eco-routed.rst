@@ -4,13 +4,14 @@ ECO on the routed top, routed in place
 The top's ECO stage (``make top-eco``) starts from the routed and filled
 database of the top, ``5_3_fillcell.odb``, and writes ``5_4_eco.odb``, which
 the finish step reads. Until run ``top-final-8`` it could only swap cells
-between LVT and their SLVT twins, because the router had never worked in
-place on the routed top: a trial on ``top-final-7`` climbed to 808,968
-violations, and routing the level again lost 49 ps of setup. This record
-gives the cause of that trial's failure and the stage that replaced it, which
-adds, resizes and removes cells and routes only the nets that they touch.
-All runs here start from the routed database of ``top-final-8``. Slack that
-crosses an SRAM rests on the fakeram typical-only views and is an estimate.
+between LVT and their SLVT twins, because the router had never worked in place
+on the routed top: a trial on ``top-final-7`` (run ``top-eco-trial-1``)
+climbed to 808,968 violations, and routing the level again lost 49 ps of
+setup. This record gives the cause of that trial's failure and the stage that
+replaced it, which adds, resizes and removes cells and routes only the nets
+that they touch. All runs here start from the routed database of
+``top-final-8``. Slack that crosses an SRAM rests on the fakeram typical-only
+views and is an estimate.
 
 Why the router climbed to 808,968 violations
 --------------------------------------------
@@ -212,11 +213,11 @@ change; the machine was shared with another router at eight threads.
 What was not checked
 --------------------
 
-- ``make top-eco`` itself was not run; its four sessions were run by hand
-  with the same scripts and variables, and ``make -n top-eco`` shows the
-  recipe. Finish and GDS were not run on the new database, so sign-off's
-  routing, antenna, DRC and LVS checks have not seen it. The router's count
-  and the flow's antenna check are zero.
+- ``make top-eco`` itself was not run; its four sessions were run one after
+  another outside make, with the same scripts and variables, and
+  ``make -n top-eco`` shows the recipe. Finish and GDS were not run on the
+  new database, so sign-off's routing, antenna, DRC and LVS checks have not
+  seen it. The router's count and the flow's antenna check are zero.
 - Determinism at four threads was not shown by a second identical run.
 - The DRT-1231 retry did not occur in this run, and the stage's check that
   the router's report holds no violation has not yet been seen to fail on a

@@ -106,7 +106,7 @@ Fourth layout
      - every target met: band 28.9%, channels 9.94 um, 16 chains of 1,079
        or 1,080 flops with one lockup latch, SLVT 10.8%, signals to M7, bumps
        on the 50 um array with ``VDD_SW`` only over the slice row
-   * - own checks on the final netlists
+   * - the project's own checks on the final netlists
      - scan shift through all 16 chains (17,269 flops) passed in 50 s; the
        four-state reset run passed in 35 s
 
@@ -130,8 +130,9 @@ top's SRAMs at Liberty's power (estimates). The misses and their causes are in `
     fail unread_input: 15 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], ...
 
 The power check gave each slice its own run's 19.17 mW and the top's SRAMs
-Liberty's figures (1.63 mW a 256x256, 1.02 mW a 256x32 at the workload).
-The top's SRAM adjustment was derived from that report afterwards.
+Liberty's figures (1.63 mW a 256x256, 1.02 mW a 256x32 at the workload), all
+of them estimates. The top's SRAM adjustment was derived from that report
+afterwards.
 
 Not run on this layout: flat timing over both levels, the power-cycle bench
 on the final netlists, and a sign-off run with the configuration changes

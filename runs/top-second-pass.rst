@@ -30,7 +30,7 @@ What changed
      - no hold check from ``reg_clk`` into ``core_clk`` in shift, since no
        chain takes that way (held by the new target check ``scan clock
        changes``, which fails on ``tests/cases/scan/lockup_removed.tcl``)
-       and shift loads no data input (DR-20)
+       and shift loads no data input (design review, row DR-20)
    * - output hold -61.2 ps at ``scan_out[4]`` in shift
      - the chain ends on ``reg_clk`` flops, timed against ``core_clk``
      - ``scan_out[4]`` counts from ``reg_clk``
@@ -41,8 +41,8 @@ What changed
        (``flow/scripts/scan_stitch_top.tcl``)
    * - slew up to 2.63 ns on ``test_mode`` and the reset bypass gates
      - the flow's case analysis kept repair off the net
-     - the placement's repair step frees ``test_mode`` (DR-21); the net is now
-       driven by a buffer at the port
+     - the placement's repair step frees ``test_mode`` (design review, row
+       DR-21); the net is now driven by a buffer at the port
    * - clock slew 125.2 ps at TT on ``u_ingress/port_length[0]``
      - the tree builder clustered two flops 130 um apart on one leaf
      - registers over 50 um from their leaf buffer move to the nearest leaf
@@ -76,14 +76,14 @@ unbuffered ``QN`` to ``SI`` link into a gated subtree clocked 95 ps later,
 which missed at SS, TT and FF.
 
 The first ECO tried (``top-final-8``, first round) added 76 hold buffers and
-routed the level again, since a router run in place on the routed database
-had climbed to 808,968 violations at 40% of its first pass in a trial on
-``top-final-7``. Hold then met (+14.4 ps), but setup fell to -61.5 ps in the
-flow's extraction, and a sign-off run on that layout read -44.9 ps at SS
-over 31 endpoints. That database was also written after the extraction,
-which drops the router's patches: sign-off's routing check found 17,146
-minimum-area markers on M2, and 7 wires were missing from the GDS. That
-layout was dropped.
+routed the level again, since a router run in place on the routed database had
+climbed to 808,968 violations at 40% of its first pass in run
+``top-eco-trial-1`` on ``top-final-7``. Hold then met (+14.4 ps), but setup
+fell to -61.5 ps in the flow's extraction, and a sign-off run on that layout
+read -44.9 ps at SS over 31 endpoints. That database was also written after
+the extraction, which drops the router's patches: sign-off's routing check
+found 17,146 minimum-area markers on M2, and 7 wires were missing from the
+GDS. That layout was dropped.
 
 The ECO of this run (``flow/scripts/eco.tcl`` and ``eco_apply.tcl`` at
 7cb2032, since replaced by the routed ECO of the record on the ECO routed in
@@ -140,11 +140,12 @@ Sign-off
    * - router violations, DRC
      - 0, 0
 
-The figures are in ``runs/signoff.csv``. The SRAM power adjustment read
-back from this run's power report passes (``make check-sram-power``:
-4.370 mW and 0.476 mW added against 4.368 and 0.476 configured). Scan shift
-through all 16 chains (17,269 flops), the four-state reset run and every
-target of the target check pass on the final netlist and database.
+The figures were recorded in ``runs/signoff.csv`` at d0a1b61. That file now
+holds those of ``closure-1``. The SRAM power adjustment read back from this
+run's power report passes (``make check-sram-power``: 4.370 mW and 0.476 mW
+added against 4.368 and 0.476 configured). Scan shift through all 16 chains
+(17,269 flops), the four-state reset run and every target of the target check
+pass on the final netlist and database.
 
 The one open item comes from the scan_out gate: the stitch replaced each
 port buffer by the gate, and repair put a buffer back on only three ports.
