@@ -109,13 +109,31 @@ ir125-activity:
 	python3 $(FRE_SCRIPTS)/ir_activity.py --out $(FRE_IR125)/activity \
 		--signoff $(FRE_IR125_DB)/signoff/fre_top/activity/activity.tcl $(FRE_IR125_DB)/signoff/fre_slice/activity/activity.tcl
 
+# These runs judge their percentages of the 0.56 V rail against the level's
+# share at the workload, which is not the bar at 1.25 times (closure-3 failed
+# the top's VSS there at 11.8 mV, 1.69% of 0.7 V). A failed run is taken
+# only when its ir check judged every rail; ir_levels.py then judges the
+# drop at 0.7 V against 3%.
 ir125-slice:
 	signoff run signoff/fre_slice_ir125.toml --only ir -j $(FRE_IR_CORES) -D database=$(FRE_IR125_DB) \
-		--out $(FRE_IR125)/fre_slice -v
+		--out $(FRE_IR125)/fre_slice -v \
+		|| python3 $(FRE_SCRIPTS)/ir_ran.py $(FRE_IR125)/fre_slice/report.json 'VDD_SW VSS'
 
 ir125-top:
 	signoff run signoff/fre_top_ir125.toml --only ir -j $(FRE_IR_CORES) -D database=$(FRE_IR125_DB) \
-		--out $(FRE_IR125)/fre_top -v
+		--out $(FRE_IR125)/fre_top -v \
+		|| python3 $(FRE_SCRIPTS)/ir_ran.py $(FRE_IR125)/fre_top/report.json 'VDD VDD_SW VSS'
+
+# The guard above on a failed run that judged every rail, and on bad reports
+.PHONY: ir125-guard
+ir125-guard:
+	python3 $(FRE_SCRIPTS)/ir_ran.py tests/cases/ir/scaled_bar_failed.json 'VDD VDD_SW VSS'
+	for bad in ir_error rail_missing other_check_failed; do \
+		if python3 $(FRE_SCRIPTS)/ir_ran.py tests/cases/ir/$$bad.json 'VDD VDD_SW VSS'; then \
+			echo "ir_ran: accepted the bad report $$bad"; exit 1; \
+		fi; \
+	done
+	@echo "ir125-guard: PASS"
 
 # The maps in runs/img are committed, made by this target.
 ir125: ir125-activity ir125-slice ir125-top

@@ -382,7 +382,9 @@ is an estimate.
      - -2.4 ps (sign-off, FF, before the ECO); 3,827 hold buffers at the tree
      - 0 after 3 extra iterations
      - 0 (router)
-     - no slew, clock slew or port budget miss; ECO not finished
+     - no slew, clock slew or port budget miss; its ECO finished after the
+       record was first written (0 routing violations, +3.6 ps setup and
+       +11.7 ps hold at FF in the flow's extraction), finish not run
    * - ``top-eco-2``
      - d287a5b
      - fre_top
@@ -439,6 +441,39 @@ is an estimate.
      -
      -
      - stopped after 399 s of the top's layout
+   * - ``closure-3``
+     - 2d40ffe
+     - fre_slice
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS (28)
+     - +22.6 (sign-off, SS)
+     - 0
+     - +13.4 ps (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - die 97.6 x 192.8, 21,805 cells, drop 0.24% (estimate)
+   * - ``closure-3``
+     - 2d40ffe
+     - fre_top
+     - ``make signoff`` from a clean checkout: GDS with the ECO routed in
+       place, SIGNOFF PASS (29); 12 of 13 steps pass, ``drop_125`` failed
+       on its make target (the scaled run's own bar)
+     - +3.0 (sign-off, SS)
+     - 0
+     - +11.7 ps (sign-off, FF), 42 hold cells in the ECO
+     - 0 after 3 extra iterations
+     - 0 (router and sign-off)
+     - die 442.8 x 341.3, 38,141 cells, drop 1.12 / 1.06 / 1.35% (estimates)
+   * - ``release-1``
+     - 2d40ffe
+     - both
+     - ``signoff run --release`` on the build of ``closure-3``
+     - as ``closure-3``
+     -
+     -
+     -
+     -
+     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); not
+       the release, since ``closure-3`` failed ``drop_125``
 
 Records
 -------
@@ -472,6 +507,8 @@ Records
   808,968 violations, and the stage that adds, sizes and routes in place
 - Closure run 1: the first whole ``make signoff`` from a clean checkout,
   its verdicts and the fixes for its misses
+- Closure run 3: SIGNOFF PASS at both levels, the top's ECO, and flat
+  against sign-off timing
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current

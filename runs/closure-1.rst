@@ -258,3 +258,9 @@ first session read them the same way:
     eco: before: setup -6.0 ps at slow, 48 endpoints under 10 ps; hold -2.4 ps at fast, 26.5 ps at slow, 42 endpoints under 12 ps; 0 pins over their slew limit
     eco: hold repair: setup 10.0 ps at slow, 0 endpoints under 10 ps; hold 12.0 ps at fast, 26.5 ps at slow, 0 endpoints under 12 ps; 0 pins over their slew limit
     eco: 94 cells to SLVT, 42 cells added, 0 resized, 0 nets removed; 85 nets changed, 43 wires removed, 42 without a wire
+
+The ECO's incremental routing finished after this record was first
+written, with 0 violations after four passes (586, 133, 125, 0), and its
+extraction gave setup +3.6 ps at SS and hold +11.7 ps at FF. Finish was not
+run on this build. Run ``closure-3`` repeats the same layout and ECO from a
+clean checkout and signs off.

@@ -16,16 +16,16 @@ fre_slice,timed_endpoints,13371
 fre_slice,wire_length_um,274693
 fre_top,bench_ingress_gbps,230.42
 fre_top,bench_latency_cycles,11
-fre_top,cell_area_um2,5456.07
+fre_top,cell_area_um2,5500.58
 fre_top,core_area_um2,149430
 fre_top,die_area_um2,151119
-fre_top,excepted_endpoints,307
+fre_top,excepted_endpoints,306
 fre_top,exceptions,17
-fre_top,hold_slack_ns,0.007441
+fre_top,hold_slack_ns,0.011696
 fre_top,max_delays_ns,1.111
 fre_top,period_ns,1.111
-fre_top,power_mw,121.384
-fre_top,setup_slack_ns,0.02495
+fre_top,power_mw,123.144
+fre_top,setup_slack_ns,0.003007
 fre_top,synth_cells,31873
-fre_top,timed_endpoints,38867
-fre_top,wire_length_um,504869
+fre_top,timed_endpoints,38863
+fre_top,wire_length_um,496302

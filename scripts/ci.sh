@@ -40,6 +40,9 @@ signoff_step slice_function signoff/fre_slice.toml --only lock,design,bench,muta
 # Proofs of the two bank mutants that the bench cannot tell apart
 step proofs make --no-print-directory verif
 
+# Guard of the drop run at 1.25 times the workload, on its bad reports
+step ir_guard make --no-print-directory ir125-guard
+
 # Reference model cases and the pin order file are what their generators write
 step cases make --no-print-directory check-cases
 step pin_order bash -c 'python3 flow/scripts/pin_order.py rtl/fre_top.v build/ci/pin_order.txt && diff flow/fre_top/pin_order.txt build/ci/pin_order.txt'
