@@ -239,10 +239,17 @@ def main():
                   f"= {total * 1e3:.3f} mV, {100 * total / args.supply:.3f}%")
         total, key = max(totals)
         record("both", net, "top at the slice plus slice worst", total, f"{key[0]} and {slice_key[0]}")
+
+        # The top's own cells on the rail can drop more than any slice path.
+        own_key, own_drop = worst(top_drops)
+        where = f"{key[0]} and {slice_key[0]}"
+        if own_drop > total:
+            total, where = own_drop, f"{own_key[0]} in the top"
+        record("both", net, "bump to cell worst", total, where)
         verdict = "pass" if 100 * total / args.supply <= args.limit_pct else "FAIL"
         failures += verdict != "pass"
         print(f"ir_levels: {verdict} {net} bump to cell {total * 1e3:.3f} mV, {100 * total / args.supply:.3f}% "
-              f"against {args.limit_pct}%")
+              f"at {where}, against {args.limit_pct}%")
     _, top_drop = worst(results[("fre_top", "VDD")])
     verdict = "pass" if 100 * top_drop / args.supply <= args.limit_pct else "FAIL"
     failures += verdict != "pass"
