@@ -7,11 +7,10 @@ ingress pipeline, so it places the block twice. The ports and registers are
 specified in the Ischia-FRE interface, and the floorplan, clocking and power
 plan in the Ischia-FRE specification.
 
-The block is not signed off. In run ``closure-1`` the slice gives SIGNOFF
-PASS and the top gives SIGNOFF FAIL on ``clocks``, ``electrical`` and
-``constrained``. The fixes are in the flow but have not yet been through a
-whole ``make signoff``. Each level's hand-off folder carries its own sign-off
-summary with the verdict, the open items and the main figures.
+Release 1.0 of the block is signed off: both levels give SIGNOFF PASS, also
+with the release bars, on the build of run ``closure-4`` at commit c99ede3.
+Each level's hand-off folder carries its own sign-off summary with the
+verdict, the open items and the main figures.
 
 Hand-off views
 --------------
@@ -188,12 +187,12 @@ again.
 The static drop at 1.25 times the peak workload is limited to 3% in all,
 which is 2.4% at the workload, shared there as 0.4% in the slice and 2.0% in
 the top, since the levels' drops add. At the sign-off workload the slice
-drops 0.24% and the top 1.07% on ``VDD``, 1.06% on ``VDD_SW`` and 1.39% on
-``VSS`` (run ``closure-1``). At 1.25 times the workload, with both levels
-added from bump to cell, run ``ir-final-1`` gives 1.19% on ``VDD``, 1.62% on
-``VDD_SW`` and 1.33% on ``VSS`` on the layouts of ``top-final-8`` and
-``slice-final-4``. These figures rest on the SRAM power that the
-specification states, so they are estimates.
+drops 0.24% and the top 1.12% on ``VDD``, 1.06% on ``VDD_SW`` and 1.35% on
+``VSS`` (run ``closure-3``). At 1.25 times the workload, with both levels
+added from bump to cell and each rail taken at its worst cell, run
+``ir-final-2`` on the same layouts gives 1.40% on ``VDD``, 1.63% on
+``VDD_SW`` and 1.69% on ``VSS``. These figures rest on the SRAM power that
+the specification states, so they are estimates.
 
 Clocks and resets
 -----------------
@@ -386,22 +385,17 @@ Liberty and no layout. Every timing figure on a path through an SRAM rests
 on that typical view, which carries a 10% derate instead of the 5% of the
 other cells, and the SRAM power is the figure that the specification states
 (3 mW per 64x256, 6 mW per 256x256 and 1.5 mW per 256x32 macro). The power
-and the drop are therefore estimates, and so are the top's 121.4 mW at TT on
-the workload (106.2 mW of it in the macros) and the slices' 19.2 mW each
-(run ``closure-1``).
+and the drop are therefore estimates, and so are the top's 123.1 mW at TT on
+the workload (108.0 mW of it in the slices and SRAMs) and the slices'
+19.2 mW each (run ``closure-3``).
 
-What is still open:
+What stays open:
 
-- A whole ``make signoff`` at the present commit. The fixes for the misses
-  of ``closure-1`` (each clamp fixed at a site under its slice pin, registers
-  on clock branch nets moved to a leaf, the ``reg_clk`` flops at the end of
-  the chain that the constraints name, and the SRAM power adder) have not
-  been through one yet. Run ``top-clamps-3`` took the top through detailed
-  routing with them. Its sign-off found no slew, clock slew or port budget
-  miss, but before its ECO it missed setup by 7.3 ps and hold by 2.4 ps at
-  FF.
-- The ECO routed in place (``make top-eco``) has run on routed tops (runs
-  ``top-eco-1`` and ``top-eco-2``) but not yet inside a whole
-  ``make signoff``.
+- The top's setup margin is 3.0 ps at SS, on the ``out_ready`` enable of
+  the egress holding registers (run ``closure-3``). A chip that drives
+  ``out_ready`` later than its input delay of 560 ps loses that margin
+  first.
 - Scan test needs the slice rail on, since every chain passes through a
   slice and its clamps (design review, row DR-17).
+- Capture is not a timed mode. ``core_clk`` and ``reg_clk`` must be pulsed
+  apart in capture (see Test).

@@ -463,6 +463,39 @@ is an estimate.
      - 0 after 3 extra iterations
      - 0 (router and sign-off)
      - die 442.8 x 341.3, 38,141 cells, drop 1.12 / 1.06 / 1.35% (estimates)
+   * - ``closure-4``
+     - c99ede3
+     - both
+     - ``make signoff`` on ``closure-3``'s build, every layout stage up to
+       date by its stamp: SIGNOFF PASS at both levels, 13 of 13 steps pass
+     - +22.6 slice, +3.0 top (sign-off, SS)
+     - 0
+     - +13.4 slice, +11.7 top (sign-off, FF)
+     - as ``closure-3``
+     - 0 (sign-off)
+     - figures as ``closure-3``; the release build
+   * - ``release-2``
+     - c99ede3
+     - both
+     - ``signoff run --release`` on the build of ``closure-4``
+     - as ``closure-3``
+     -
+     -
+     -
+     -
+     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks):
+       release 1.0
+   * - ``ir-final-2``
+     - 74f0c6d
+     - both
+     - ``make ir125`` on the build of ``closure-4``, each rail judged at its
+       worst cell in either level
+     - not timed
+     -
+     -
+     -
+     -
+     - bump to cell 1.40% VDD, 1.63% VDD_SW, 1.69% VSS (estimates)
    * - ``release-1``
      - 2d40ffe
      - both
@@ -507,8 +540,8 @@ Records
   808,968 violations, and the stage that adds, sizes and routes in place
 - Closure run 1: the first whole ``make signoff`` from a clean checkout,
   its verdicts and the fixes for its misses
-- Closure run 3: SIGNOFF PASS at both levels, the top's ECO, and flat
-  against sign-off timing
+- Closure runs 3 and 4: SIGNOFF PASS at both levels, the top's ECO, flat
+  against sign-off timing, the drop target's fault, and the release runs
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current

@@ -210,8 +210,68 @@ leaves the verdict to ``ir_levels.py``. Run by hand on this run's reports,
 
 These figures rest on the SRAMs' stated power and are estimates.
 
+Run closure-4
+-------------
+
+Run ``closure-4`` is ``make signoff`` at c99ede3 on this run's build
+(1 h 10 min). Between 2d40ffe and c99ede3 only the drop target, its guard,
+CI and the documents changed. The content stamps of every layout stage
+matched, so no stage ran again, and both sign-off runs and every own check
+ran anew::
+
+    ok slice_gds (2 s)
+    ok top_gds (3 s)
+    ok slice_signoff (685 s)
+    ok top_signoff (1302 s)
+    ok slice_targets (7 s)
+    ok top_targets (38 s)
+    ok scan_shift (58 s)
+    ok reset_xcheck (47 s)
+    ok flat_timing (474 s)
+    ok power_cycle (528 s)
+    ok sram_power (1 s)
+    ok drop_125 (741 s)
+    ok handoff (343 s)
+    13 passed, 0 failed
+
+Both levels give SIGNOFF PASS with the same figures as above, and
+``runs/signoff.csv`` is unchanged by its record. The drop target took the
+top's failed scaled run through its guard and passed in ``ir_levels.py``::
+
+    ir_ran: drop/VSS 11.8 mV (fail against the scaled rail's bar)
+    ir_ran: the ir check ran on 3 rails; ir_levels judges the drop at 0.7 V
+    ir_levels: pass VDD_SW bump to cell 11.423 mV, 1.632% against 3.0%
+    ir_levels: pass VSS bump to cell 9.379 mV, 1.340% against 3.0%
+    ir_levels: pass VDD bump to cell 9.797 mV, 1.400% against 3.0%
+
+The VSS line judged only the paths through a slice, while the top's own
+cells drop 11.8 mV (1.69%). ``ir_levels.py`` now judges each rail at its
+worst cell in either level (74f0c6d; with a 1.5% bar it fails VSS at
+1.69%, where the old judging passed it at 1.34%). ``make ir125`` at 74f0c6d
+on the same build (run ``ir-final-2``) gives:
+
+::
+
+    ir_levels: pass VDD_SW bump to cell 11.423 mV, 1.632% at u_slice3 and clkbuf_0_clk, against 3.0%
+    ir_levels: pass VSS bump to cell 11.842 mV, 1.692% at clkbuf_5_2_0_clk_regs in the top, against 3.0%
+    ir_levels: pass VDD bump to cell 9.797 mV, 1.400% against 3.0%
+
+``signoff run --release`` on this build at c99ede3 (run ``release-2``)
+gives SIGNOFF PASS at both levels::
+
+    SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With ``--release`` an open item fails, and none is open. Run without
+``--record``, the ``record`` check compares the run's figures with
+``runs/signoff.csv`` and passes all 17 items at each level. Run
+``release-1``, the same on this run's build at 2d40ffe, gave the same two
+lines.
+
 What was not checked
 --------------------
 
 - The thin setup margin at the top (3.0 ps) was not widened.
+- No ``make signoff`` from a clean checkout ran at c99ede3 or later;
+  ``closure-4`` reused this run's layouts through their content stamps.
 - Capture is still not a timed mode (the README lists it).

@@ -330,6 +330,58 @@ missing, for example when pointed at a folder without an ``ir`` run:
 
     ir_levels: FAIL cannot read build/ir125/activity/ir/VDD.tcl: [Errno 2] No such file or directory: 'build/ir125/activity/ir/VDD.tcl'
 
+The release layouts
+-------------------
+
+Run ``ir-final-2`` is ``make ir125`` at 74f0c6d on the build of
+``closure-4`` (the layouts of ``closure-3``, the release 1.0 build). Its
+sign-off run of the top fails its own bar, whose percentages are of 0.56 V
+against the 2.0% share at the workload, so the target takes it only after
+``ir_ran.py`` has seen every rail judged (the closure runs' record explains
+why ``closure-3`` stopped there). At 1.25 times the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top's worst
+     - slice's worst
+     - bump to cell (judged)
+   * - ``VDD``
+     - 9.80 mV at ``clkload2``
+     -
+     - 1.400% (9.80 mV)
+   * - ``VDD_SW``
+     - 9.30 mV at ``u_slice3``
+     - 2.12 mV at ``clkbuf_0_clk``
+     - 1.632% (11.42 mV, through ``u_slice3``)
+   * - ``VSS``
+     - 11.84 mV at ``clkbuf_5_2_0_clk_regs``
+     - 1.80 mV at ``clkbuf_leaf_145_clk``
+     - 1.692% (11.84 mV, in the top; 1.340% through a slice)
+
+::
+
+    ir_levels: pass VDD_SW bump to cell 11.423 mV, 1.632% at u_slice3 and clkbuf_0_clk, against 3.0%
+    ir_levels: pass VSS bump to cell 11.842 mV, 1.692% at clkbuf_5_2_0_clk_regs in the top, against 3.0%
+    ir_levels: pass VDD bump to cell 9.797 mV, 1.400% against 3.0%
+
+The maps in ``runs/img`` (``ir125_vdd.png``, ``ir125_vdd_sw.png``,
+``ir125_vss.png``) are from this run.
+
+The top's VSS drop at the workload rose from 0.92% in ``top-final-8`` to
+1.35% in ``closure-3``, and its worst point is now a buffer of the top's
+register clock tree at (110.7, 62.6) um, not a slice. The cause of the
+rise was not analysed. Up
+to 74f0c6d, ``ir_levels.py`` judged ``VDD_SW`` and ``VSS`` only along the
+paths through a slice, which would have passed ``VSS`` at 1.34%. It now
+judges each rail at its worst cell in either level, and fails ``VSS`` when
+given a 1.5% bar:
+
+::
+
+    ir_levels: FAIL VSS bump to cell 11.842 mV, 1.692% at clkbuf_5_2_0_clk_regs in the top, against 1.5%
+
 Not checked
 -----------
 

@@ -16,51 +16,60 @@ registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-Run `closure-3`, `make signoff` from a clean checkout at commit 2d40ffe
-(3 h 14 min), gives SIGNOFF PASS at both levels, the slice partition
-(`fre_slice`) with 28 checks and the top level (`fre_top`) with 29. Of the
-project's own checks, the target checks, the scan shift through all 20
-chains, the four-state reset run, flat timing in every mode at SS and FF,
-the power-cycle simulation on the final netlists, the SRAM power check and
-the hand-off with its read-back pass. The static drop at 1.25 times the
-peak workload failed on its make target, which stopped on the scaled run's
-own bar (percentages of 0.56 V against the 2.0% share at the workload)
-before summing the levels. The target is fixed, and the sum on that run's
-reports is within 3% on every rail. A `make signoff` at the fixed commit
-has not run yet, so the design is not yet released. `signoff/pending` is
-empty.
+Release 1.0 is cut from run `closure-4`, `make signoff` at commit c99ede3.
+Both levels give SIGNOFF PASS, the slice partition (`fre_slice`) with 28
+checks and the top level (`fre_top`) with 29, and each of the project's
+own checks passes: target checks of both layouts, scan shift through all
+20 chains, the four-state reset run, flat timing in every mode at SS and
+FF, the power-cycle simulation on the final netlists, the SRAM power check,
+the static drop at 1.25 times the peak workload and the hand-off with its
+read-back. `signoff run --release` on the same build gives SIGNOFF PASS at
+both levels (`release-2`). `signoff/pending` is empty.
 
-The figures below come from `closure-3` at commit 2d40ffe unless a row
-names another run. The run table in `runs/` gives each run's commit.
+`closure-4` ran on the build of `closure-3`, which was `make signoff` from
+a clean checkout at 2d40ffe (3 h 14 min). There both levels gave SIGNOFF
+PASS and every own check passed but the drop at 1.25 times the workload,
+whose make target stopped on the scaled run's own bar before it summed the
+levels. Between the two commits only that target, its guard, CI and the
+documents changed. The content stamps of every layout stage matched, so
+`closure-4` built no layout again and ran both sign-off runs and every own
+check anew. A whole `make signoff` from a clean checkout at c99ede3 was not
+run. After it, the drop sum was found to judge `VSS` only along the paths
+through a slice (1.34%) and not at the top's own cells (1.69%); the fixed
+script (74f0c6d) judges every rail at its worst cell, and `make ir125` with
+it on the same build (`ir-final-2`) passes.
+
+The figures below come from `closure-4` at commit c99ede3, on the layouts
+built by `closure-3`, unless a row names another run. The run table in `runs/` gives each run's commit.
 Figures that cross an SRAM rest on the fakeram typical-only views and are
 estimates, and so are the SRAM part of the power and the drop.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-3` | met |
-| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-3` | met |
-| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-3` | met, thin |
-| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-3` | met |
-| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-3` | met |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-3` | met |
-| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-3` | met |
-| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-3` | met |
-| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-3` | met |
-| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-3` | met |
-| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-3` | met (within 3 points) |
-| channels between slices | at most 10 um | 9.94 um | `closure-3` | met |
-| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-3` | met |
-| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-3` | met (estimates) |
-| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63%, VSS 1.69% (slice and top added; `ir_levels.py` on `closure-3`'s reports) | `closure-3` | met (estimates) |
-| latency, no contention | at most 12 cycles | 11 cycles | `closure-3` (sign-off's bench) | met |
-| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-3` (sign-off's bench) | met |
-| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed | `closure-3` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
-| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-3` | met |
-| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-3` (sign-off's mutants check) | met |
-| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-3` (sign-off's coverage check) | met |
-| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-3` | met |
-| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-3` | met |
-| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-3` | estimates |
+| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-4` | met |
+| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-4` | met |
+| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-4` | met, thin |
+| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-4` | met |
+| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-4` | met |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-4` | met |
+| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-4` | met |
+| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-4` | met |
+| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-4` | met |
+| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-4` | met |
+| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-4` | met (within 3 points) |
+| channels between slices | at most 10 um | 9.94 um | `closure-4` | met |
+| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-4` | met |
+| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-4` | met (estimates) |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63% (through a slice), VSS 1.69% (in the top), each rail at its worst cell in either level | `ir-final-2` on `closure-4`'s build | met (estimates) |
+| latency, no contention | at most 12 cycles | 11 cycles | `closure-4` (sign-off's bench) | met |
+| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-4` (sign-off's bench) | met |
+| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed | `closure-4` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
+| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-4` | met |
+| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-4` (sign-off's mutants check) | met |
+| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-4` (sign-off's coverage check) | met |
+| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-4` | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-4` | met |
+| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-4` | estimates |
 
 ### Open items
 
@@ -110,6 +119,41 @@ Nothing is open at sign-off. These stay listed:
 - Flat timing counts the input budgets from a reference register chosen
   among all registers, the slices' included, so its input paths differ
   from sign-off's by up to 11.5 ps (run record of `closure-3`).
+
+## Release 1.0
+
+Release 1.0 is commit c99ede3 with the build of `closure-4`.
+`signoff run --release` on it (run `release-2`) gives:
+
+    SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Later commits change the documents, the drop sum's judging (above) and the
+case check's list of folders that CI leaves alone, and no layout or
+sign-off input.
+
+`make handoff` builds `build/handoff/fre_slice` and `build/handoff/fre_top`,
+and `make handoff-check` reads every view back (KLayout the GDS, OpenROAD
+the LEF and Liberty, OpenSTA the netlist with each SPEF and each written
+SDC). Each folder holds:
+
+| view | contents |
+|---|---|
+| GDS | the level's layout, the top with the slices merged |
+| LEF | abstract with pins, obstructions and supply pins |
+| Liberty | timing views at SS, TT and FF, with the slice pins' limits |
+| netlist | final Verilog netlist |
+| SPEF | one per extraction corner |
+| SDC | one per mode, written by the timer with every value resolved |
+| UPF | supplies, the switched rail and the clamps |
+| pin order | the top's port order file |
+| scan | chain ports, lengths, clock domains, lockup latches, shift procedure, and the note that capture must pulse `core_clk` and `reg_clk` apart |
+| sign-off | verdict and main figures of the level's sign-off run |
+
+The integration notes explain how each view is used, the placement of the
+top and the slices, supplies and bumps, the slice pins' limits, the
+power-down and power-up sequence, the resets and which figures are
+estimates.
 
 ## RTL freeze
 
