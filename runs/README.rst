@@ -459,7 +459,7 @@ is an estimate.
        on its make target (the scaled run's own bar)
      - +3.0 (sign-off, SS)
      - 0
-     - +11.7 ps (sign-off, FF), 42 hold cells in the ECO
+     - +11.7 ps (sign-off, FF), 42 cells added by the ECO
      - 0 after 3 extra iterations
      - 0 (router and sign-off)
      - die 442.8 x 341.3, 38,141 cells, drop 1.12 / 1.06 / 1.35% (estimates)

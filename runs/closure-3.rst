@@ -3,8 +3,7 @@ Closure run 3: SIGNOFF PASS at both levels
 
 Run ``closure-3`` is ``make signoff`` on a fresh clone at 2d40ffe with an
 empty build folder and eight flow threads (four for the ECO). It took
-11,643 s (3 h 14 min) of wall time. It is the
-first whole run with the clamps fixed under their slice pins before global
+11,643 s (3 h 14 min) of wall time. It is the first whole run with the clamps fixed under their slice pins before global
 placement, registers on clock branch nets moved to a leaf, the ``reg_clk``
 flops at the end of chain 4, the SRAM power adder with its margin and the
 ECO routed in place. Both levels give SIGNOFF PASS. One of the project's
@@ -99,7 +98,8 @@ from the slice outputs to them unbuffered::
     iso_nets: 824 nets from slice outputs to their clamps held unbuffered
     iso_nets: 824 clamps fixed under their slice pins
 
-The layout repeats ``top-clamps-3`` exactly. The tree's repair inserted
+The layout repeats ``top-clamps-3``, with the same global route wire and
+the same ECO figures. The tree's repair inserted
 3,827 hold buffers, global routing ended at 565,048 um without overflow
 after 3 extra iterations, and the router reached 0 violations in 35 minutes.
 The ECO then met its own targets on the routed database and routed its
@@ -113,8 +113,8 @@ incremental passes, 40 minutes)::
     eco: extracted: setup 3.6 ps at slow, 12 endpoints under 10 ps; hold 11.7 ps at fast, 25.5 ps at slow, 2 endpoints under 12 ps; 0 pins over their slew limit
 
 Two nets of 57 and 66 loads in ``u_egress`` were split, the setup repair
-took the ``out_ready`` path to its 10 ps target and 42 hold cells took hold
-at FF to 12.0 ps. Routing the changes gave back 6.4 ps of setup, so the top
+reached its 10 ps target on the ``out_ready`` path and the hold repair took
+hold at FF to 12.0 ps, with 42 cells added in all. Routing the changes gave back 6.4 ps of setup, so the top
 signs off with 3.0 ps of setup on that path::
 
     setup/func/SS | 0.003007 ns (at least 0), out_ready to u_egress/hold_beat[71]$_DFFE_PP_/D

@@ -40,8 +40,8 @@ script (74f0c6d) judges every rail at its worst cell, and `make ir125` with
 it on the same build (`ir-final-2`) passes.
 
 The figures below come from `closure-4` at commit c99ede3, on the layouts
-built by `closure-3`, unless a row names another run. The run table in `runs/` gives each run's commit.
-Figures that cross an SRAM rest on the fakeram typical-only views and are
+built by `closure-3`, unless a row names another run. The run table in
+`runs/` gives each run's commit. Figures that cross an SRAM rest on the fakeram typical-only views and are
 estimates, and so are the SRAM part of the power and the drop.
 
 | target | specification | measured | run | state |
