@@ -9,7 +9,7 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # M8 and M9 resistance from the extraction rules. Given without a
 # capacitance, the analysis still reads zero and stops with PSM-0021, so
-# M7's capacitance is given too; no signal routes there.
+# both take M7's capacitance; no signal routes on M8 or M9.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 estimate_parasitics -placement
