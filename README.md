@@ -128,9 +128,9 @@ Release 1.0 is commit c99ede3 with the build of `closure-4`.
     SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Later commits change the documents, the drop sum's judging (above) and the
-case check's list of folders that CI leaves alone, and no layout or
-sign-off input.
+Later commits change the documents, the drop sum's judging (above), the
+case check's list of folders that CI leaves alone and a comment of the
+placement-stage drop script, and no layout or sign-off input.
 
 `make handoff` builds `build/handoff/fre_slice` and `build/handoff/fre_top`,
 and `make handoff-check` reads every view back (KLayout the GDS, OpenROAD
