@@ -8,7 +8,8 @@ specified in the Ischia-FRE interface, and the floorplan, clocking and power
 plan in the Ischia-FRE specification.
 
 Release 1.0 of the block is signed off: both levels give SIGNOFF PASS, also
-with the release bars, on the build of run ``closure-4`` at commit c99ede3.
+with the release bars, on the build of run ``closure-5``, a whole
+``make signoff`` from a clean checkout at commit e0b1da6.
 Each level's hand-off folder carries its own sign-off summary with the
 verdict, the open items and the main figures.
 

@@ -473,7 +473,7 @@ is an estimate.
      - +13.4 slice, +11.7 top (sign-off, FF)
      - as ``closure-3``
      - 0 (sign-off)
-     - figures as ``closure-3``; the release build
+     - figures as ``closure-3``; the release build until ``closure-5``
    * - ``release-2``
      - c99ede3
      - both
@@ -483,8 +483,8 @@ is an estimate.
      -
      -
      -
-     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks):
-       release 1.0
+     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks);
+       release 1.0 until ``release-3``
    * - ``ir-final-2``
      - 74f0c6d
      - both
@@ -496,6 +496,30 @@ is an estimate.
      -
      -
      - bump to cell 1.40% VDD, 1.63% VDD_SW, 1.69% VSS (estimates)
+   * - ``closure-5``
+     - e0b1da6
+     - both
+     - ``make signoff`` from a clean checkout: GDS of both levels with the
+       top's ECO routed in place, SIGNOFF PASS at both levels, 13 of 13
+       steps pass
+     - +22.6 slice, +3.0 top (sign-off, SS)
+     - 0
+     - +13.4 slice, +11.7 top (sign-off, FF)
+     - 0 after 3 extra iterations (top)
+     - 0 (router and sign-off)
+     - layouts and figures as ``closure-3``; drop at 1.25 times 1.40 /
+       1.63 / 1.69% (estimates); the release build
+   * - ``release-3``
+     - e0b1da6
+     - both
+     - ``signoff run --release`` on the build of ``closure-5``
+     - as ``closure-5``
+     -
+     -
+     -
+     -
+     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks):
+       release 1.0
    * - ``release-1``
      - 2d40ffe
      - both
@@ -542,10 +566,17 @@ Records
   its verdicts and the fixes for its misses
 - Closure runs 3 and 4: SIGNOFF PASS at both levels, the top's ECO, flat
   against sign-off timing, the drop target's fault, and the release runs
+- Closure run 5: every check passing from a clean checkout, the release
+  run on its build, and what limits the top's setup margin
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current
 
-The pictures in ``img/`` are made by ``make pictures`` from the routed
-databases (``flow/scripts/picture.py``); the ``_place`` ones came from the
-placed databases of ``slice-place-1`` and ``top-place-3``.
+``make pictures`` draws ``img/fre_slice_final.png`` and
+``img/fre_top_final.png`` from the routed databases
+(``flow/scripts/picture.py``), and ``make ir125`` draws the ``ir125_``
+maps. The committed ones come from ``closure-5`` (the layout pictures are
+the same files as from ``closure-3``). ``fre_slice_place.png`` and
+``fre_top_place.png`` came from the placed databases of ``slice-place-1``
+and ``top-place-3``, and the ``fre_top_macros_`` ones from the two macro
+arrangements (their record).

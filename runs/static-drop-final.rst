@@ -334,7 +334,9 @@ The release layouts
 -------------------
 
 Run ``ir-final-2`` is ``make ir125`` at 74f0c6d on the build of
-``closure-4`` (the layouts of ``closure-3``, the release 1.0 build). Its
+``closure-4`` (the layouts of ``closure-3``). The drop step of
+``closure-5``, on the same layouts rebuilt from a clean checkout, gives the
+same three figures. Its
 sign-off run of the top fails its own bar, whose percentages are of 0.56 V
 against the 2.0% share at the workload, so the target takes it only after
 ``ir_ran.py`` has seen every rail judged (the closure runs' record explains

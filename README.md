@@ -9,14 +9,15 @@ and punted fragments leave on a 256-bit egress stream. The design is ASAP7,
 with four hardened slices on a switched rail and 24 SRAM macros, taken from
 RTL to GDS with OpenROAD-flow-scripts and our own Tcl.
 
-![routed top level with the four slices in the north row](runs/img/fre_top_final.png)
+![routed top level of run closure-5 with the four slices in the north row](runs/img/fre_top_final.png)
 
 The Ischia-FRE specification, the Ischia-FRE interface (ports and
 registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-Release 1.0 is cut from run `closure-4`, `make signoff` at commit c99ede3.
+Release 1.0 is cut from run `closure-5`, `make signoff` from a clean
+checkout (an empty build folder) at commit e0b1da6, which took 3 h 18 min.
 Both levels give SIGNOFF PASS, the slice partition (`fre_slice`) with 28
 checks and the top level (`fre_top`) with 29, and each of the project's
 own checks passes: target checks of both layouts, scan shift through all
@@ -24,60 +25,56 @@ own checks passes: target checks of both layouts, scan shift through all
 FF, the power-cycle simulation on the final netlists, the SRAM power check,
 the static drop at 1.25 times the peak workload and the hand-off with its
 read-back. `signoff run --release` on the same build gives SIGNOFF PASS at
-both levels (`release-2`). `signoff/pending` is empty.
+both levels (`release-3`). `signoff/pending` is empty.
 
-`closure-4` ran on the build of `closure-3`, which was `make signoff` from
-a clean checkout at 2d40ffe (3 h 14 min). There both levels gave SIGNOFF
-PASS and every own check passed but the drop at 1.25 times the workload,
-whose make target stopped on the scaled run's own bar before it summed the
-levels. Between the two commits only that target, its guard, CI and the
-documents changed. The content stamps of every layout stage matched, so
-`closure-4` built no layout again and ran both sign-off runs and every own
-check anew. A whole `make signoff` from a clean checkout at c99ede3 was not
-run. After it, the drop sum was found to judge `VSS` only along the paths
-through a slice (1.34%) and not at the top's own cells (1.69%); the fixed
-script (74f0c6d) judges every rail at its worst cell, and `make ir125` with
-it on the same build (`ir-final-2`) passes.
+The layouts of `closure-5` repeat those of `closure-3` (a clean run at
+2d40ffe, whose drop target stopped on the scaled run's own bar) and
+`closure-4` (c99ede3, on `closure-3`'s build), with the same figures.
 
-The figures below come from `closure-4` at commit c99ede3, on the layouts
-built by `closure-3`, unless a row names another run. The run table in
-`runs/` gives each run's commit. Figures that cross an SRAM rest on the fakeram typical-only views and are
-estimates, and so are the SRAM part of the power and the drop.
+The figures below come from `closure-5` at commit e0b1da6. The run table in
+`runs/` gives each run's commit. Figures that cross an SRAM rest on the
+fakeram typical-only views and are estimates, and so are the SRAM part of
+the power and the drop.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-4` | met |
-| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-4` | met |
-| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-4` | met, thin |
-| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-4` | met |
-| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-4` | met |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-4` | met |
-| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-4` | met |
-| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-4` | met |
-| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-4` | met |
-| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-4` | met |
-| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-4` | met (within 3 points) |
-| channels between slices | at most 10 um | 9.94 um | `closure-4` | met |
-| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-4` | met |
-| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-4` | met (estimates) |
-| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63% (through a slice), VSS 1.69% (in the top), each rail at its worst cell in either level | `ir-final-2` on `closure-4`'s build | met (estimates) |
-| latency, no contention | at most 12 cycles | 11 cycles | `closure-4` (sign-off's bench) | met |
-| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-4` (sign-off's bench) | met |
-| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed | `closure-4` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
-| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-4` | met |
-| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-4` (sign-off's mutants check) | met |
-| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-4` (sign-off's coverage check) | met |
-| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-4` | met |
-| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-4` | met |
-| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-4` | estimates |
+| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-5` | met |
+| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-5` | met |
+| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-5` | met, thin |
+| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-5` | met |
+| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-5` | met |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-5` | met |
+| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-5` | met |
+| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-5` | met |
+| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-5` | met |
+| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-5` | met |
+| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-5` | met (within 3 points) |
+| channels between slices | at most 10 um | 9.94 um | `closure-5` | met |
+| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-5` | met |
+| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-5` | met (estimates) |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63% (through a slice), VSS 1.69% (in the top), each rail at its worst cell in either level | `closure-5` | met (estimates) |
+| latency, no contention | at most 12 cycles | 11 cycles | `closure-5` (sign-off's bench) | met |
+| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-5` (sign-off's bench) | met |
+| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed (target check; sign-off's count adds the tie cells: 21,956 and 38,238) | `closure-5` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
+| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-5` | met |
+| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-5` (sign-off's mutants check) | met |
+| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-5` (sign-off's coverage check) | met |
+| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-5` | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-5` | met |
+| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-5` | estimates |
 
 ### Open items
 
 Nothing is open at sign-off. These stay listed:
 
-- The top's setup margin is 3.0 ps, on the `out_ready` enable of the
+- The top's setup margin is 3.0 ps, from the `out_ready` port to the
   egress holding registers, after the ECO. `closure-1` had +25.0 ps there
-  with the clamps placed freely. No attempt was made to widen it.
+  with the clamps placed freely. The path is ten cells deep after its port
+  buffer, and 44.8 ps of it is derate on the clock path that the budget's
+  reference register shares with the capturing register (record of
+  `closure-5`). No attempt was made to widen it. Letting `out_ready`
+  choose at the holding registers' last multiplexer would shorten the path
+  but is an RTL change.
 - Scan test of the top's own flops needs the slice rail on (design review,
   row DR-17).
 - Capture is not a timed mode (see the weaknesses below).
@@ -122,15 +119,13 @@ Nothing is open at sign-off. These stay listed:
 
 ## Release 1.0
 
-Release 1.0 is commit c99ede3 with the build of `closure-4`.
-`signoff run --release` on it (run `release-2`) gives:
+Release 1.0 is commit e0b1da6 with the build of `closure-5`.
+`signoff run --release` on it (run `release-3`) gives:
 
     SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Later commits change the documents, the drop sum's judging (above), the
-case check's list of folders that CI leaves alone and a comment of the
-placement-stage drop script, and no layout or sign-off input.
+Later commits change only the documents and run records.
 
 `make handoff` builds `build/handoff/fre_slice` and `build/handoff/fre_top`,
 and `make handoff-check` reads every view back (KLayout the GDS, OpenROAD
