@@ -3,9 +3,9 @@ Closure run 5: every check passes from a clean checkout
 
 Run ``closure-5`` is ``make signoff`` on a fresh clone at e0b1da6 with an
 empty build folder and eight flow threads (four for the ECO). It took
-11,904 s (3 h 18 min) of wall time. Both levels give SIGNOFF PASS, and every one of the
-project's own checks passes, so this is the first whole run from a clean
-checkout in which all 13 steps pass. Slack that crosses an SRAM, and the
+11,904 s (3 h 18 min) of wall time. Both levels give SIGNOFF PASS, and
+every one of the project's own checks passes, so this is the first whole
+run from a clean checkout in which all 13 steps pass. Slack that crosses an SRAM, and the
 SRAM part of the power and the drop, rest on the fakeram typical-only views
 and are estimates.
 
@@ -123,7 +123,7 @@ From sign-off's report at SS in func:
      - 560.0 ps
    * - port net and its buffer
      - 78.3 ps
-   * - pop and placement decode to the holding register's load
+   * - pop, and the choice of register for the next beat, to the holding register's load
      - 173.0 ps
    * - two BUFx24 stages of its fanout tree (29 loads each)
      - 95.6 ps
@@ -140,11 +140,11 @@ From sign-off's report at SS in func:
 
 The reference register (``u_dispatch/g_slice[3].held_desc[18]``) and the
 holding register share the clock path down to ``clkbuf_1_1_1_clk_regs``.
-On that shared part the late and the early derate already differ by
-44.8 ps (400.1 ps against 355.3 ps), and a port budget counted from a
-register's clock gets no reconvergence credit for it. Their own branches
-differ by another 24.8 ps. The logic after the port buffer is ten cells deep,
-because ``out_ready`` decides through the pop whether the output register
+On that shared part the late and the early arrival already differ by
+44.8 ps (400.1 ps against 355.3 ps, from the derate), and the report
+gives the path no reconvergence credit for it, since its start is a port.
+Their own branches differ by another 24.8 ps. The logic after the port
+buffer is ten cells deep, because ``out_ready`` decides through the pop whether the output register
 stays full, which of the output, holding and residue registers a new beat
 goes to, and each lane's source, and that choice fans out to the 256 beat
 registers.
