@@ -22,6 +22,11 @@ period_ns = 10.0
 
 [[timing.clock]]
 name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
 uncertainty_ns = [0.010, 0.030]
 
 [[goal]]

@@ -27,6 +27,11 @@ period_ns = 10.0
 
 [[timing.clock]]
 name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.port]]
@@ -51,6 +56,12 @@ output_ns = [0.0, 1.6]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
