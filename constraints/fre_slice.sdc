@@ -6,17 +6,20 @@
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
-set shift [expr {$sdc_mode eq "shift"}]
+
+# Scan shift and capture run at the tester's period
+set scan_test [expr {$sdc_mode in {shift capture}}]
 
 # core_clk
-set core_period [expr {$shift ? 10000 : 1111}]
+set core_period [expr {$scan_test ? 10000 : 1111}]
 create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Test mode in the flow
 # The flow holds test_mode off, as in functional operation. It only switches
-# the reset synchronizer bypass, whose paths sign-off times in shift at 10 ns.
+# the reset synchronizer bypass, whose paths sign-off times in shift and
+# capture at 10 ns.
 if {$sdc_mode eq "flow"} {
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -49,7 +52,7 @@ set core [at_mean_arrival core_clk]
 # outputs also the clamp gate and its register's setup. That takes a little
 # over half the period, so the top gets 600 ps and the slice keeps 480 ps
 # after uncertainty for its own pin-to-register wiring.
-set slice_budget [expr {$shift ? 3000 : 600}]
+set slice_budget [expr {$scan_test ? 3000 : 600}]
 
 # Dispatch bus
 set dispatch [get_ports {dsp_valid dsp_slot* dsp_tunnel* dsp_frag_id* dsp_offset* dsp_length* dsp_last dsp_head*}]
@@ -81,11 +84,11 @@ set_output_delay {*}$core -max $slice_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Slice reset
-# rst_n asserts the slice's reset synchronizer asynchronously. In shift the
-# tester drives it as a timed input through the synchronizer's bypass. The
-# flow times it the same way, so that removal at the synchronizer's own reset
-# pins gets repaired for shift.
-if {$shift || $sdc_mode eq "flow"} {
+# rst_n asserts the slice's reset synchronizer asynchronously. In shift and
+# capture the tester drives it as a timed input through the synchronizer's
+# bypass. The flow times it the same way, so that removal at the
+# synchronizer's own reset pins gets repaired for shift.
+if {$scan_test || $sdc_mode eq "flow"} {
     set_input_delay {*}$core -max $slice_budget [get_ports rst_n]
     set_input_delay {*}$core -min 0 [get_ports rst_n]
 } else {

@@ -35,7 +35,8 @@ Levels, clocks and modes
    * - register clock
      - port ``reg_clk``, SDC clock ``reg_clk``, 4000 ps, asynchronous
    * - modes
-     - ``func``, ``slices_off`` (clamps on), ``shift`` (both clocks at 10 ns)
+     - ``func``, ``slices_off`` (clamps on), ``shift`` (both clocks at 10 ns),
+       ``capture`` (one clock a pulse, 10 ns)
    * - corners
      - SS at 0.63 V and 100 C for setup, FF for hold, TT for power
 
@@ -458,8 +459,41 @@ gate also keeps the chains' last flops from toggling the outputs. A chain
 changes clock only from ``core_clk`` to ``reg_clk``, through the lockup
 latch, never back; the target check traces every chain and holds that. In
 shift, hold is therefore not checked from ``reg_clk`` into ``core_clk``:
-those paths end on data inputs that shift does not load. Capture is not a
-timed mode.
+those paths end on data inputs that shift does not load.
+
+Capture
+-------
+
+A capture cycle follows a complete load. ``scan_en`` falls while
+``test_mode`` stays high, the tester applies the pattern's input values
+(every input but the clocks, ``scan_en`` and ``test_mode``, so ``rst_n``,
+``reg_rst_n`` and ``scan_in`` included), reads the outputs, and then pulses
+one clock once: ``clk`` or, at the top, ``reg_clk``. The two clocks never
+pulse together in capture, because the ``reg_clk`` tree reaches its
+registers about 0.5 ns ahead of ``core_clk``'s, and hold from ``reg_clk``
+into ``core_clk`` is not met under one common pulse. The registers of the
+clock that is not pulsed keep their loaded values. ``scan_en`` then rises
+and the unload overlaps the next load.
+
+Sign-off times capture as a mode of its own at the shift period (10 ns),
+with the ports budgeted at 3 ns as in shift. The case analysis selects the
+scan flops' data inputs and the functional enables of the clock gates, so
+hold is checked within each clock on the functional paths, together with
+the reset bypasses from ``rst_n`` and ``reg_rst_n`` and the clamp
+overrides. What a capture pulse takes from the other clock was launched by
+the last shift edge, one period earlier, so the two crossings are bounded
+to 10 ns with ``set_max_delay -ignore_clock_latency`` and their hold is not
+checked. Capture takes no other exception that ``func`` does not have.
+
+The stuck-at test model is full scan with one capture pulse a pattern. The
+scan flops' loaded values and the capture inputs are controlled, and the
+outputs and the captured values are observed. A scan flop behind a clock
+gate captures only when the gate's enable is high before the pulse. The
+reset synchronizers' flops are not scanned, and their outputs are unknown
+in the model, as are the SRAM outputs; the SRAM inputs are not observed.
+The lockup latch passes its input, since its clock is low whenever its
+output matters. ``dft/atpg`` generates the patterns on the final netlists,
+and ``dft/patcheck`` simulates them on the same netlists through the chains.
 
 Budgets
 -------

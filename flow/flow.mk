@@ -202,7 +202,7 @@ top-views: $(FRE_BUILD)/fre_top/results/fre_top.lef
 # constraints, and to legal macros and connected supplies
 .PHONY: ci-flow
 ci-flow: $(slice_RESULTS)/3_3_place_gp.odb
-	for mode in flow func shift; do \
+	for mode in flow func shift capture; do \
 		$(call fre_orfs,fre_slice) run RUN_SCRIPT=$(FRE_SCRIPTS)/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_$$mode \
 			FRE_CHECK_ODB=$< FRE_CHECK_MODE=$$mode || exit 1; \
 	done

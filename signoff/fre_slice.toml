@@ -15,6 +15,10 @@ sdc = ["constraints/fre_slice_func.sdc", "constraints/fre_slice.sdc"]
 name = "shift"
 sdc = ["constraints/fre_slice_shift.sdc", "constraints/fre_slice.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fre_slice_capture.sdc", "constraints/fre_slice.sdc"]
+
 # Port budgets derived from the registered top-to-slice buses (see the SDC)
 [[timing.port]]
 name = ["*"]
@@ -24,7 +28,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
@@ -46,7 +50,7 @@ reason = "slice reset from the power sequencer, asserted asynchronously into the
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizer, and the tester drives rst_n as a timed input"
 
 [[inserted]]

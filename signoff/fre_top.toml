@@ -19,10 +19,14 @@ sdc = ["constraints/fre_top_slices_off.sdc", "constraints/fre_top.sdc", "signoff
 name = "shift"
 sdc = ["constraints/fre_top_shift.sdc", "constraints/fre_top.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fre_top_capture.sdc", "constraints/fre_top.sdc"]
+
 # Budgets of the test ports and the power acknowledge, which the
 # specification leaves to the implementation. The test inputs are static in
 # functional operation, so they get a nominal 100 ps there
-# (signoff/fre_top_test_ports.sdc); shift gives them 3 ns.
+# (signoff/fre_top_test_ports.sdc); shift and capture give them 3 ns.
 [[timing.port]]
 name = ["scan_*", "test_mode", "pwr_off_ack"]
 modes = ["func", "slices_off"]
@@ -57,7 +61,7 @@ reason = "core and register port resets, asserted asynchronously into their rese
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester drives both resets as timed inputs"
 
 [[crossing]]

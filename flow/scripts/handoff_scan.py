@@ -231,7 +231,7 @@ if any(name == "reg_clk" for name, _ in clocks.values()):
         f"  earlier than the core_clk tree ({arrivals.get('reg_clk', 0) * 1000:.0f} ps against "
         f"{arrivals.get('core_clk', 0) * 1000:.0f} ps at SS in",
         "  sign-off), and hold from reg_clk into core_clk is not met under one pulse.",
-        "  Capture is not a timed mode of the block.",
+        f"  Sign-off times capture at the shift period ({arguments.level}_capture.sdc).",
     ]
 else:
     lines += [
@@ -240,8 +240,8 @@ else:
         "",
         "Capture",
         "",
-        "  scan_en low with test_mode held high, one pulse of core_clk. Capture is not",
-        "  a timed mode of the block.",
+        "  scan_en low with test_mode held high, one pulse of core_clk. Sign-off times",
+        f"  capture at the shift period ({arguments.level}_capture.sdc).",
     ]
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
