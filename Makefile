@@ -17,6 +17,13 @@ include flow/flat.mk
 include flow/handoff.mk
 include verif/verif.mk
 
+# Stuck-at patterns of the final netlists and their simulation through the chains
+ATPG_BUILD := $(FRE_BUILD)/dft
+ATPG_SRAM := model
+PATCHECK_OUT := $(FRE_BUILD)/dft/patcheck
+include dft/atpg/atpg.mk
+include dft/patcheck/patcheck.mk
+
 # Testbench on the RTL at both levels
 bench:
 	$(SIGNOFF) run signoff/fre_top.toml --only lock,design,bench --out build/signoff/bench_top

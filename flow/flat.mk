@@ -8,6 +8,8 @@ FRE_FLAT_OUT ?= $(FRE_BUILD)/flat
 fre_flat_out = $(abspath $(FRE_FLAT_OUT))
 FRE_FLAT_THREADS := 4
 FRE_PYTHON ?= python3.11
+# Modes to time; empty for every mode of the configuration
+FRE_FLAT_MODES ?=
 
 # Kit views as sign-off reads them, every threshold voltage, and the macros' typical views
 FRE_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -20,6 +22,12 @@ fre_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FRE_KIT_LIB)/asap7sc7p5t_
 flat-timing:
 	mkdir -p $(fre_flat_out)
 	modes=$$($(FRE_PYTHON) $(FRE_SCRIPTS)/flat_modes.py $(FRE_ROOT) $(FRE_FLAT_CONFIG)) && [ -n "$$modes" ] || exit 1; \
+	if [ -n "$(FRE_FLAT_MODES)" ]; then \
+		for mode in $(FRE_FLAT_MODES); do \
+			echo " $$modes " | grep -q " $$mode " || { echo "flat_timing: FAIL no mode $$mode in $(FRE_FLAT_CONFIG)"; exit 1; }; \
+		done; \
+		modes="$(FRE_FLAT_MODES)"; \
+	fi; \
 	failed=0; \
 	for corner in SS FF; do \
 		if [ $$corner = SS ]; then kit='$(call fre_kit_libs,SS)'; else kit='$(call fre_kit_libs,FF)'; fi; \

@@ -70,7 +70,12 @@ define fre_handoff_collect
 	python3 $(FRE_SCRIPTS)/handoff_scan.py --level $(1) --netlist $(FRE_HANDOFF)/$(1)/$(1).v \
 		--chains $(FRE_HANDOFF_FROM)/$(1)/reports/scan_chains.txt \
 		$(foreach block,$(fre_handoff_blocks_$(1)),--block $(block) $(FRE_HANDOFF_FROM)/$(block)/reports/scan_chains.txt) \
-		--sdc $(FRE_HANDOFF)/$(1)/$(1)_shift.sdc --report $(FRE_HANDOFF)/$(1)/$(1)_signoff.json --out $(FRE_HANDOFF)/$(1)/$(1)_scan.txt
+		--sdc $(FRE_HANDOFF)/$(1)/$(1)_shift.sdc --report $(FRE_HANDOFF)/$(1)/$(1)_signoff.json \
+		--coverage $(FRE_HANDOFF_FROM)/dft/$(1)/summary.json --patterns $(1)_patterns.txt.gz \
+		--out $(FRE_HANDOFF)/$(1)/$(1)_scan.txt
+
+	gzip -n -c $(FRE_HANDOFF_FROM)/dft/$(1)/patterns.txt > $(FRE_HANDOFF)/$(1)/$(1)_patterns.txt.gz
+	cp $(FRE_HANDOFF_FROM)/dft/$(1)/coverage.txt $(FRE_HANDOFF)/$(1)/$(1)_coverage.txt
 endef
 
 handoff-collect:
@@ -90,12 +95,15 @@ handoff-collect:
 # with each SPEF and each written SDC
 fre_handoff_views = $(1).gds $(1).lef $(FRE_HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v $(FRE_HANDOFF_CORNERS:%=$(1)_%.spef) \
 	$(shell python3 $(FRE_SCRIPTS)/handoff_modes.py $(FRE_ROOT)/signoff/$(1).toml | awk '{print "$(1)_" $$1 ".sdc"}') \
-	$(1).upf $(1)_scan.txt $(1)_signoff.json $(1)_signoff.txt $(if $(filter fre_top,$(1)),$(1)_pin_order.txt)
+	$(1).upf $(1)_scan.txt $(1)_patterns.txt.gz $(1)_coverage.txt $(1)_signoff.json $(1)_signoff.txt \
+	$(if $(filter fre_top,$(1)),$(1)_pin_order.txt)
 
 # $(1) level
 define fre_handoff_check
 	$(PYTHON_EXE) $(FRE_SCRIPTS)/handoff_check_files.py --folder $(FRE_HANDOFF_CHECK)/$(1) --level $(1) \
 		--cells '$(fre_handoff_blocks_$(1))' $(call fre_handoff_views,$(1)) || failed=1; \
+	python3 $(FRE_SCRIPTS)/handoff_check_patterns.py --level $(1) --patterns $(FRE_HANDOFF_CHECK)/$(1)/$(1)_patterns.txt.gz \
+		--scan $(FRE_HANDOFF_CHECK)/$(1)/$(1)_scan.txt || failed=1; \
 	for corner in $(FRE_HANDOFF_CORNERS); do \
 		$(call fre_handoff_env,$(1),$(FRE_HANDOFF_CHECK)) FRE_HANDOFF_CORNER=$$corner \
 		openroad -no_init -no_splash -threads $(FRE_HANDOFF_CORES) -exit $(FRE_SCRIPTS)/handoff_check_views.tcl \
@@ -128,16 +136,19 @@ handoff-check:
 	if [ $$failed = 0 ]; then echo "handoff_check: PASS $(FRE_HANDOFF_CHECK)"; else echo "handoff_check: FAIL $(FRE_HANDOFF_CHECK)"; fi; \
 	exit $$failed
 
-# The check on bad copies of the hand-off: a GDS and a SPEF cut in half, a
-# missing LEF and a shift SDC that names a port the design does not have
-# (tests/cases/handoff). It passes only when handoff-check fails.
+# The check on bad copies of the hand-off: a GDS, a SPEF and the top's pattern
+# file cut in half, a missing LEF and a shift SDC that names a port the design
+# does not have (tests/cases/handoff). It passes only when handoff-check fails.
 FRE_HANDOFF_BAD ?= $(TMPDIR)/fre_handoff_bad
 handoff-check-bad:
 	rm -rf $(FRE_HANDOFF_BAD)
 	mkdir -p $(FRE_HANDOFF_BAD)
 	cp -rs $(FRE_HANDOFF)/fre_slice $(FRE_HANDOFF)/fre_top $(FRE_HANDOFF_BAD)/
 	rm $(FRE_HANDOFF_BAD)/fre_top/fre_top.gds $(FRE_HANDOFF_BAD)/fre_slice/fre_slice_TT.spef \
-		$(FRE_HANDOFF_BAD)/fre_slice/fre_slice.lef $(FRE_HANDOFF_BAD)/fre_slice/fre_slice_shift.sdc
+		$(FRE_HANDOFF_BAD)/fre_slice/fre_slice.lef $(FRE_HANDOFF_BAD)/fre_slice/fre_slice_shift.sdc \
+		$(FRE_HANDOFF_BAD)/fre_top/fre_top_patterns.txt.gz
+	head -c $$(( $$(stat -c %s $(FRE_HANDOFF)/fre_top/fre_top_patterns.txt.gz) / 2 )) $(FRE_HANDOFF)/fre_top/fre_top_patterns.txt.gz \
+		> $(FRE_HANDOFF_BAD)/fre_top/fre_top_patterns.txt.gz
 	head -c $$(( $$(stat -c %s $(FRE_HANDOFF)/fre_top/fre_top.gds) / 2 )) $(FRE_HANDOFF)/fre_top/fre_top.gds \
 		> $(FRE_HANDOFF_BAD)/fre_top/fre_top.gds
 	head -c $$(( $$(stat -c %s $(FRE_HANDOFF)/fre_slice/fre_slice_TT.spef) / 2 )) $(FRE_HANDOFF)/fre_slice/fre_slice_TT.spef \

@@ -40,6 +40,9 @@ signoff_step slice_function signoff/fre_slice.toml --only lock,design,bench,muta
 # Proofs of the two bank mutants that the bench cannot tell apart
 step proofs make --no-print-directory verif
 
+# Stuck-at ATPG on its hand-written cases and bad inputs
+step atpg_selftest make --no-print-directory atpg-selftest
+
 # Guard of the drop run at 1.25 times the workload, on its bad reports
 step ir_guard make --no-print-directory ir125-guard
 

@@ -51,10 +51,18 @@ step slice_targets make --no-print-directory slice-check-final
 step top_targets make --no-print-directory top-check-final
 step scan_shift make --no-print-directory scan-shift
 step reset_xcheck make --no-print-directory xcheck XCHECK_STAGE=6_final
-step flat_timing make --no-print-directory flat-timing
+step flat_timing make --no-print-directory flat-timing FRE_FLAT_MODES="func slices_off shift"
+step flat_capture make --no-print-directory flat-timing FRE_FLAT_MODES=capture
 step power_cycle make --no-print-directory power-cycle
 step sram_power make --no-print-directory check-sram-power
 step drop_125 make --no-print-directory ir125
+
+# Stuck-at patterns of the final netlists against the coverage target, and
+# their first patterns simulated through the chains
+step atpg_slice make --no-print-directory atpg LEVEL=fre_slice
+step atpg_top make --no-print-directory atpg LEVEL=fre_top
+step patterns_slice make --no-print-directory patcheck-slice
+step patterns_top make --no-print-directory patcheck-top
 
 # Hand-off views of both levels, each read back by the tool that uses it
 step handoff make --no-print-directory handoff handoff-check

@@ -14,6 +14,8 @@ parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("M
                     help="a hardened block and its own scan_chains.txt")
 parser.add_argument("--sdc", required=True, help="the written SDC of the shift mode")
 parser.add_argument("--report", required=True, help="sign-off report.json of the level")
+parser.add_argument("--coverage", required=True, help="summary.json of the level's stuck-at run")
+parser.add_argument("--patterns", required=True, help="name of the pattern file in the hand-off")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -217,32 +219,124 @@ lines += [
     + f" at a period of {', '.join(f'{period:g}' for period in periods)} ps",
     f"  cycles to load or unload every chain: {longest}; shorter chains take leading padding bits",
 ]
-if any(name == "reg_clk" for name, _ in clocks.values()):
+two_clocks = any(name == "reg_clk" for name, _ in clocks.values())
+if two_clocks:
     lines += [
         "  The rail VDD_SW must be on, since every chain passes through a slice.",
-        "  rst_n and reg_rst_n are held high. test_mode passes them straight through",
-        "  their synchronizers and releases the slice clamps, so the slice chains reach",
-        "  the top's flops. Each scan_out reads 0 while scan_en is low.",
-        "",
-        "Capture",
-        "",
-        "  scan_en low with test_mode held high. core_clk and reg_clk must be pulsed",
-        "  apart, never in one common pulse: the reg_clk tree reaches its registers",
-        f"  earlier than the core_clk tree ({arrivals.get('reg_clk', 0) * 1000:.0f} ps against "
-        f"{arrivals.get('core_clk', 0) * 1000:.0f} ps at SS in",
-        "  sign-off), and hold from reg_clk into core_clk is not met under one pulse.",
-        f"  Sign-off times capture at the shift period ({arguments.level}_capture.sdc).",
+        "  rst_n and reg_rst_n are held high and every other input low. test_mode",
+        "  passes the resets straight through their synchronizers and releases the",
+        "  slice clamps, so the slice chains reach the top's flops. Each scan_out",
+        "  reads 0 while scan_en is low.",
     ]
 else:
     lines += [
-        "  rst_n is held high, and test_mode passes it straight through the reset",
-        "  synchronizer.",
-        "",
-        "Capture",
-        "",
-        "  scan_en low with test_mode held high, one pulse of core_clk. Sign-off times",
-        f"  capture at the shift period ({arguments.level}_capture.sdc).",
+        "  rst_n is held high and every other input low. test_mode passes rst_n",
+        "  straight through the reset synchronizer.",
     ]
+
+with open(arguments.coverage) as handle:
+    coverage = json.load(handle)
+if coverage.get("level") != arguments.level:
+    fail(f"{arguments.coverage} is the stuck-at run of {coverage.get('level')}")
+listed = coverage["faults"]["listed"]
+collapsed = coverage["faults"]["collapsed"]
+capture_clocks = "either clk (core_clk) or reg_clk (reg_clk), never both," if two_clocks else "clk (core_clk)"
+lines += [
+    "",
+    "Capture",
+    "",
+    ("  Both clocks rest" if two_clocks else "  The clock rests")
+    + " low between pulses, and scan_en changes only in a cycle",
+    "  without a clock pulse. After a complete load:",
+    "  1. scan_en falls with test_mode held high, and the pattern's capture inputs",
+    "     are applied (every input except the clocks, scan_en and test_mode).",
+    f"  2. The outputs are strobed, then {capture_clocks} pulses once.",
+]
+if two_clocks:
+    lines += ["     The registers of the clock that is not pulsed keep their loaded values."]
+lines += [
+    "  3. scan_en rises and the inputs return to their shift values; no pulse.",
+    "  The unload then overlaps the next load. "
+    + ("rst_n and reg_rst_n are capture inputs" if two_clocks else "rst_n is a capture input"),
+    "  like any other: through the bypass a low reset acts synchronously in the",
+    "  capture pulse.",
+    f"  Sign-off times capture as a mode of its own at the shift period ({arguments.level}_capture.sdc).",
+]
+if two_clocks:
+    lines += [
+        "  core_clk and reg_clk are never pulsed together in capture: the reg_clk tree",
+        f"  reaches its registers earlier than the core_clk tree ({arrivals.get('reg_clk', 0) * 1000:.0f} ps against "
+        f"{arrivals.get('core_clk', 0) * 1000:.0f} ps at SS",
+        "  in sign-off), and hold from reg_clk into core_clk is not met under one pulse.",
+    ]
+lines += [
+    "",
+    "Test model",
+    "",
+    "  Full scan with one capture pulse a pattern. The loaded scan flops and the",
+    "  capture inputs are controlled; the outputs and the captured flops are",
+    "  observed. A flop behind a clock gate captures only if the gate's enable is",
+    "  high before the pulse. The reset synchronizers' flops are unknown."
+    + (" The" if two_clocks else ""),
+]
+if two_clocks:
+    lines += ["  lockup latch passes its input, since its clock is low whenever that matters."]
+lines += [
+    "  The SRAM macros are clocked on every shift edge, and the model follows the",
+    "  last two edges of each load: where the last edge reads (ce high, we and",
+    "  address known) the address that the edge before wrote, the macro returns",
+    "  the written 1 bits at capture. Every other SRAM output bit is unknown,",
+    "  since the kit's SRAM model writes by OR into an unknown array and reads X",
+    "  when idle. The SRAM inputs are not observed otherwise. Unknown values",
+    "  propagate three-valued, and an expected bit is X wherever the model",
+    "  cannot prove it.",
+    "",
+    "Patterns and coverage",
+    "",
+    f"  {arguments.patterns}: {coverage['patterns']['capture']} capture patterns and "
+    f"{coverage['patterns']['chain_test']} chain tests,",
+    f"  {coverage['test_cycles']} cycles at 10 ns ({coverage['test_time_ms_at_100MHz']:.2f} ms). "
+    "Each pattern stands alone.",
+    "  Stuck-at faults on every pin of every logic cell:",
+    "",
+    "    class                                                listed  collapsed",
+]
+for key, name in (("DT", "detected"), ("UT", "untestable, proved"),
+                  ("AU", "untestable for a black box or constraint"), ("ND", "not detected")):
+    lines.append(f"    {(key + ' ' + name).ljust(51)} {listed[key]:>7}  {collapsed[key]:>9}")
+lines += [
+    f"    {'total'.ljust(51)} {listed['total']:>7}  {collapsed['total']:>9}",
+    "",
+    f"  fault coverage {coverage['fault_coverage']['listed']:.2f}% listed, "
+    f"{coverage['fault_coverage']['collapsed']:.2f}% collapsed",
+    f"  test coverage {coverage['test_coverage']['listed']:.2f}% listed, "
+    f"{coverage['test_coverage']['collapsed']:.2f}% collapsed (target {coverage['target']:g}%)",
+    f"  The coverage report ({arguments.level}_coverage.txt) lists the faults left by unit and reason.",
+    "",
+    "Pattern file format",
+    "",
+    "  A text file of lines. Lines that start with # are comments, and tokens are",
+    "  separated by single spaces. Bits are 0, 1 or X (don't care).",
+    "  fre-scan-patterns 1                  format and version",
+    "  level NAME                           the design",
+    "  shift_period_ns 10                   the shift and capture period",
+    "  load_cycles L                        shift cycles of a load (the longest chain)",
+    "  chain I SCAN_IN SCAN_OUT LENGTH      one line a chain",
+    "  input K PORT                         capture input K, bus bits as name[index]",
+    "  output K PORT                        output K, the order of the po strings",
+    "  pattern N CLOCK                      CLOCK is the capture clock port, or none for",
+    "                                       a chain test (no capture, scan_en stays high)",
+    "  pi BITS                              capture inputs in input order",
+    "  load I BITS                          L bits for chain I, bit k applied at shift cycle k",
+    "  po BITS                              outputs strobed before the capture pulse",
+    "  unload I BITS                        L bits expected at SCAN_OUT before shift pulse k",
+    "                                       of the unload that follows",
+    "  end                                  closes the pattern",
+    "  In each shift cycle the scan_in bits are applied, the scan_out bits",
+    "  strobed, and then every clock pulses. A chain of length l < L keeps the",
+    "  last l load bits, and its unload bits from l on are X. The bits are the port",
+    "  values, so no parity is needed. Load bits are never X.",
+]
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(f"handoff_scan: {arguments.out}: {len(chains)} chains of up to {longest} flops,"
