@@ -2,7 +2,7 @@ Design review
 =============
 
 Rows DR-1 to DR-13 were found in the plan before design work, and DR-14 to
-DR-23 in later changes to it. Each row gives its failing case. Where nothing
+DR-29 in later changes to it. Each row gives its failing case. Where nothing
 was changed, the fix column gives the reason. The last column names the
 testbench run or flow run that covers it. Runs that need a routed layout
 come with the first full pass and are marked so.
@@ -227,9 +227,9 @@ come with the first full pass and are marked so.
      - Each top ``scan_out`` is gated by ``scan_en``. Hold from ``reg_clk``
        into ``core_clk`` is not checked in shift: no chain takes that way,
        which the target check holds on every layout, and shift loads no data
-       input. Capture is not a timed mode, and the integration notes,
-       section Test, say that the two domains need their capture pulses
-       apart.
+       input. Capture pulses one of the two clocks, never both, and is
+       timed as a mode of its own with the two crossings bounded to one
+       shift period.
      - top sign-off ``crossings`` and ``slack``; target check ``scan clock
        changes`` and its bad input in ``tests/cases/scan``
    * - DR-21
@@ -265,3 +265,73 @@ come with the first full pass and are marked so.
        the track count. About 40% of the tracks suffice.
      - global routing of run top-facing-1 (M6 75% used over the inner data
        macros, no overflow)
+   * - DR-24
+     - ``test_mode`` holds the clamp override on in every shift and capture
+       cycle, so no pattern sees a clamp closed. A clamp enable stuck at its
+       open value (for example ``B`` of the ``AND2`` on the slice's
+       ``cpl_valid`` stuck at 1) passes every pattern, and in
+       ``slices_off`` the floating slice output then reaches ``fre_cplq``.
+       About 850 faults of the four clamp groups are affected.
+     - medium
+     - None in this release, since the RTL is frozen. Taking the override
+       from ``scan_en`` instead would let capture test both clamp states;
+       the bench passed with that change in the trial ``bypass-trial-1``,
+       but it is a top RTL change whose layout was not closed. The clamps'
+       function is covered by sign-off in ``slices_off`` and by the
+       power-cycle simulation, not by manufacturing test, and the
+       integration notes say so.
+     - coverage report of the top (``u_iso0`` to ``u_iso3``, AU for the
+       test constraint)
+   * - DR-25
+     - The plan stated no coverage target, and with the SRAM outputs
+       unknown the logic behind the read data cannot be tested: 8,048
+       faults in the slice and 56,966 at the top, so test coverage stayed
+       at 93.46% and 91.90% against 95% (run ``atpg-blackbox-1``).
+     - medium
+     - The specification states the target (95% test coverage, listed and
+       collapsed fault lists both reported) and the memory model of the
+       last two shift edges, which the kit's SRAM model bounds to the
+       written 1 bits. It is checked against the kit's SRAM models by the
+       ATPG's self-test.
+     - ``make atpg`` at both levels (runs ``atpg-memory-1`` and ``dft-1``)
+   * - DR-26
+     - The SRAM macros, their clock gates and their address and control
+       logic have no test: a clock gate enable stuck at 0 in a slice bank
+       stops that bank storing any row and passes every scan pattern.
+     - medium
+     - The integration notes, section Test, say that the scan patterns do
+       not test the macros or their control and that the chip's memory
+       test must cover the 24 macros. The coverage report lists those
+       faults as AU for the SRAM inputs.
+     - integration notes, section Test; coverage reports
+   * - DR-27
+     - The tester sequence did not say that both clocks rest low between
+       pulses, nor the inputs held in shift, and ``scan_en`` is a constant
+       in every timed mode, so its path to the scan enables of 17,269 flops
+       is never timed by sign-off. Rising right after the capture edge, it
+       could make a late-clocked flop take its scan input.
+     - low
+     - The procedure in the specification and the scan description now
+       says both, and that ``scan_en`` changes only in a cycle without a
+       pulse, one before and one after the capture pulse. The flow bounds
+       the test inputs to one 10 ns period. The pattern check simulates
+       those idle cycles.
+     - scan description; ``make patcheck``
+   * - DR-28
+     - From ``core_clk`` into ``reg_clk`` a capture pulse has about 9.5 ns,
+       since the ``reg_clk`` tree is about 0.5 ns earlier, while the bound
+       ``set_max_delay 10000 -ignore_clock_latency`` checks against 10 ns.
+     - low
+     - Kept, as sign-off's rule for crossings asks for this form. Every
+       setup path in capture has at least 1,064.5 ps of slack at SS at the
+       top (run ``capture-1``), far more than the 0.5 ns.
+     - top sign-off ``slack`` in capture
+   * - DR-29
+     - ``test_mode`` opens all 824 clamps whatever the power sequencer
+       does. With ``VDD_SW`` off, their slice-side inputs float into the
+       always-on top.
+     - low
+     - The integration notes say that ``test_mode`` is tied low in the
+       system and that scan needs ``VDD_SW`` on (as DR-17 already gives
+       for the chains).
+     - integration notes, section Test

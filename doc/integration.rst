@@ -54,7 +54,7 @@ one it hands off, so the sign-off run must follow the last layout
        ``build/signoff/LEVEL/parasitics/``
      - timing of the final netlist. ASAP7 has one set of RC rules, so the
        three files hold the same extraction
-   * - ``fre_top_func.sdc``, ``_slices_off.sdc``, ``_shift.sdc``
+   * - ``fre_top_func.sdc``, ``_slices_off.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - OpenROAD ``write_sdc`` after reading the mode's SDC files of
        ``signoff/fre_top.toml`` on the final netlist
        (``flow/scripts/handoff_sdc.tcl``)
@@ -68,16 +68,27 @@ one it hands off, so the sign-off run must follow the last layout
    * - ``fre_top_scan.txt``
      - ``flow/scripts/handoff_scan.py`` from the stitch's chain report and a
        trace of the final netlist
-     - test: chains, lengths, clock domains, lockup latches, shift and
-       capture
+     - test: chains, lengths, clock domains, lockup latches, the shift and
+       capture procedures, the test model, the pattern count, the coverage
+       by class and the pattern file format
+   * - ``fre_top_patterns.txt.gz``
+     - ``dft/atpg`` on the final netlists, the top flat with the slice's
+       netlist in each instance (``make atpg LEVEL=fre_top``)
+     - manufacturing test: stuck-at patterns through the chains, in the
+       format that the scan description gives
+   * - ``fre_top_coverage.txt``
+     - the same run
+     - fault counts by class, coverage, pattern count, test time, and the
+       faults left by unit and reason
    * - ``fre_top_signoff.txt``, ``fre_top_signoff.json``
      - ``flow/scripts/handoff_signoff.py`` from
        ``build/signoff/fre_top/report.json``, and the report itself
      - the verdict, every check's status, slack by mode and corner, drop by
        rail, power and size
 
-The slice folder holds the same views of ``fre_slice`` (modes ``func`` and
-``shift``, no pin order file). Its UPF (``fre_slice.upf``) gives the slice
+The slice folder holds the same views of ``fre_slice`` (modes ``func``,
+``shift`` and ``capture``, no pin order file), with the slice's own
+patterns for testing it alone. Its UPF (``fre_slice.upf``) gives the slice
 alone as one domain on ``VDD_SW`` and ``VSS``, and is written from the
 supply pins of its LEF and the supply states of the top's UPF. The chip
 needs the slice views only to look inside the top, since the top's LEF and
@@ -372,11 +383,35 @@ latch clocked by ``core_clk``, and no chain passes from ``reg_clk`` back into
 length inverts its data. Each ``scan_out`` is gated by ``scan_en`` and reads
 0 whenever ``scan_en`` is low.
 
-Capture must pulse ``core_clk`` and ``reg_clk`` apart, never in one common
-pulse. The ``reg_clk`` tree reaches its registers about 0.5 ns earlier than
-the ``core_clk`` tree (64 ps against 538 ps at SS in run ``top-final-8``),
-and hold from ``reg_clk`` into ``core_clk`` is not met under one pulse.
-Capture is not a timed mode of the block.
+Capture follows a complete load. ``scan_en`` falls in a cycle without a
+clock pulse while ``test_mode`` stays high, and the pattern's capture
+inputs are applied (every input except the clocks, ``scan_en`` and
+``test_mode``, so the resets too). The outputs are strobed, and then one
+clock pulses once, ``clk`` or ``reg_clk`` but never both. The registers of
+the other clock keep their loaded values. ``scan_en`` then rises in another
+cycle without a pulse, and the unload overlaps the next load. The two
+clocks must not pulse together in capture, because the ``reg_clk`` tree
+reaches its registers about 0.5 ns earlier than the ``core_clk`` tree
+(65 ps against 533 ps at SS in sign-off) and hold from ``reg_clk`` into
+``core_clk`` is not met under one pulse. Sign-off times capture as a mode
+of its own at 10 ns (``fre_top_capture.sdc``), with the two crossings
+bounded to one period, since what a capture pulse takes from the other
+clock was launched by the last shift edge.
+
+The patterns are stuck-at patterns for full scan with one capture pulse
+each. Each pattern stands alone, so the tester may split or reorder them.
+The test model counts on the SRAMs' behaviour during the last two shift edges
+of each load: a macro whose last edge reads the address written at the
+edge before returns the written 1 bits at capture. Every other SRAM output
+bit, and the reset synchronizers' flops, are unknown in the model and
+carry X in the expected data. The macros themselves, their address and
+control logic and the stored data are not tested by these patterns; the
+chip's memory test must cover the 24 macros. The scan description lists
+the coverage by class, and the coverage report the faults left by unit.
+
+``test_mode`` must be tied low in the system. It opens the slice clamps
+whatever the power state, so scan needs ``VDD_SW`` on (design review,
+rows DR-17 and DR-29).
 
 Estimates and open items
 ------------------------
@@ -398,5 +433,6 @@ What stays open:
   first.
 - Scan test needs the slice rail on, since every chain passes through a
   slice and its clamps (design review, row DR-17).
-- Capture is not a timed mode. ``core_clk`` and ``reg_clk`` must be pulsed
-  apart in capture (see Test).
+- The clamp enables are not tested by the scan patterns, since
+  ``test_mode`` holds the clamps open in shift and capture (design review,
+  row DR-24).

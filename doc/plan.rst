@@ -490,10 +490,25 @@ scan flops' loaded values and the capture inputs are controlled, and the
 outputs and the captured values are observed. A scan flop behind a clock
 gate captures only when the gate's enable is high before the pulse. The
 reset synchronizers' flops are not scanned, and their outputs are unknown
-in the model, as are the SRAM outputs; the SRAM inputs are not observed.
-The lockup latch passes its input, since its clock is low whenever its
-output matters. ``dft/atpg`` generates the patterns on the final netlists,
-and ``dft/patcheck`` simulates them on the same netlists through the chains.
+in the model. The lockup latch passes its input, since its clock is low
+whenever its output matters.
+
+The SRAMs are clocked on every shift edge, because their clock gates take
+``scan_en`` as test enable, and the model uses the last two edges of each
+load. A macro whose last edge reads (``ce`` high, ``we`` and the address
+known) the address that the edge before wrote returns the 1 bits of that
+write at capture. Every other output bit is unknown, since the kit's SRAM
+model writes by OR into an unknown array and reads X when idle, so a
+stored 0 is never known. The macro inputs at those two edges follow from
+the load shifted back by one and two places along each chain. A fault
+that can reach a macro input or its clock gate in shift leaves that macro
+unknown in the faulty machine, and the macro inputs are not observed
+otherwise. With the macros as plain black boxes the test coverage was
+93.46% in the slice and 91.90% at the top, below the 95% target, almost
+all of it in the logic behind the read data.
+
+``dft/atpg`` generates the patterns on the final netlists, and
+``dft/patcheck`` simulates them on the same netlists through the chains.
 
 Budgets
 -------
