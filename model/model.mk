@@ -29,7 +29,7 @@ cases:
 check-cases:
 	@rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_BUILD)/cases
-	diff -r --exclude=README.rst --exclude=bumps --exclude=scan --exclude=handoff --exclude=flat --exclude=powercycle --exclude=verif --exclude=ir $(CASES_DIR) $(MODEL_BUILD)/cases
+	diff -r --exclude=README.rst --exclude=bumps --exclude=scan --exclude=handoff --exclude=flat --exclude=powercycle --exclude=verif --exclude=ir --exclude=dft $(CASES_DIR) $(MODEL_BUILD)/cases
 
 # Every design rule that the models check must be needed: without it
 # the checker must find a counterexample.

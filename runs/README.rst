@@ -531,6 +531,75 @@ is an estimate.
      -
      - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); not
        the release, since ``closure-3`` failed ``drop_125``
+   * - ``capture-1``
+     - 7703c45
+     - both
+     - ``signoff run --only timing,crossings`` and flat timing on the build
+       of ``closure-5``, capture added as a mode
+     - capture +6,058.4 slice, +1,064.5 top (SS)
+     -
+     - capture +13.4 slice, +11.7 top (FF)
+     -
+     -
+     - every check run passes; other modes as ``closure-5``
+   * - ``atpg-blackbox-1``
+     - c054575 (``ATPG_SRAM=blackbox``)
+     - both
+     - stuck-at ATPG on the final netlists of ``closure-5``, SRAMs as
+       black boxes
+     - not timed
+     -
+     -
+     -
+     -
+     - test coverage 93.46% slice, 91.90% top (listed), below 95%
+   * - ``atpg-bound-1``
+     - c054575 (``ATPG_SRAM=bound``)
+     - both
+     - as ``atpg-blackbox-1``, every SRAM output bit 1 or X at will
+     - not timed
+     -
+     -
+     -
+     -
+     - bound of any memory model under the kit's SRAM model: 97.00% slice,
+       95.72% top
+   * - ``atpg-memory-1``
+     - c054575 (``ATPG_SRAM=model``)
+     - both
+     - as ``atpg-blackbox-1`` with the memory model of the last two shift
+       edges
+     - not timed
+     -
+     -
+     -
+     -
+     - 97.00% slice, 95.72% top (listed); 96.22% and 95.04% collapsed
+   * - ``bypass-trial-1``
+     - branch ``bypass-trial``
+     - both
+     - trial of an SRAM bypass in test mode and the clamp override from
+       ``scan_en``: slice to GDS, top to GDS
+     - -9.6 slice (own STA on the flow's SPEF, SS)
+     - -12.7 slice
+     - +12.8 slice (capture, FF)
+     -
+     -
+     - slice test coverage 95.26% listed, 93.17% collapsed with black-box
+       SRAMs; not adopted
+   * - ``dft-1``
+     - c054575
+     - both
+     - the release's test steps on the build of ``closure-5``: ATPG with
+       its self-test, pattern checks and their bad inputs, hand-off and
+       read-back
+     - not timed
+     -
+     -
+     -
+     -
+     - test coverage 97.00% slice, 95.72% top; pattern checks and bad
+       inputs pass
 
 Records
 -------
@@ -558,6 +627,8 @@ Records
   placement and global route, with pictures
 - Flat timing: the annotation check, the sign-off SDC lists and the flat
   against the hierarchical slacks of ``top-final-8``
+- Test sign-off: capture timing, stuck-at coverage with black boxes, the
+  memory model's bound and the model, the bypass trial, and run ``dft-1``
 - Power-cycle simulation: the bench on the RTL and every netlist, its bad
   inputs, and the clamp buffers that its UPF read-back found
 - ECO on the routed top, routed in place: why the router climbed to

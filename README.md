@@ -27,12 +27,24 @@ the static drop at 1.25 times the peak workload and the hand-off with its
 read-back. `signoff run --release` on the same build gives SIGNOFF PASS at
 both levels (`release-3`). `signoff/pending` is empty.
 
+Release 1.1 adds test sign-off and is not cut yet. Capture is timed as a
+mode of its own at both levels and passes sign-off's timing and crossing
+checks and flat timing on the build of `closure-5` (run `capture-1`).
+Stuck-at patterns of the final netlists of that build reach 97.00% test
+coverage in the slice and 95.72% at the top against the 95% target, and
+the first 64 patterns of each level pass the pattern check through the
+chains (run `dft-1`). The whole `make signoff` of release 1.1 from a clean
+checkout, with these steps, and `signoff run --release` on its build have
+not been run, so release 1.0 stays the signed-off release.
+
 The layouts of `closure-5` repeat those of `closure-3` (a clean run at
 2d40ffe, whose drop target stopped on the scaled run's own bar) and
 `closure-4` (c99ede3, on `closure-3`'s build), with the same figures.
 
-The figures below come from `closure-5` at commit e0b1da6. The run table in
-`runs/` gives each run's commit. Figures that cross an SRAM rest on the
+The figures below come from `closure-5` at commit e0b1da6, except the rows
+on capture timing, stuck-at coverage and the pattern check, which come
+from runs `capture-1` (7703c45) and `dft-1` (c054575) on the build of
+`closure-5`. The run table in `runs/` gives each run's commit. Figures that cross an SRAM rest on the
 fakeram typical-only views and are estimates, and so are the SRAM part of
 the power and the drop.
 
@@ -62,6 +74,10 @@ the power and the drop.
 | scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-5` | met |
 | power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-5` | met |
 | power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-5` | estimates |
+| capture timing | a mode of its own at 10 ns, hold within each clock, ports at 3 ns | slice hold +13.4 ps at FF; top hold +11.7 ps at FF, setup +1,064.5 ps at SS; flat timing +1,064.5 / +11.8 ps | `capture-1` (sign-off timing and crossings on the build of `closure-5`) | met |
+| stuck-at test coverage (slice) | at least 95% | 97.00% of listed faults, 96.22% collapsed; 2,807 patterns and 4 chain tests, 19.7 ms at 100 MHz | `dft-1` | met (estimate: SRAM behaviour from the kit's fakeram model) |
+| stuck-at test coverage (top, flat) | at least 95% | 95.72% listed, 95.04% collapsed; 6,233 patterns and 4 chain tests, 67.5 ms | `dft-1` | met, thin (estimate as above) |
+| pattern check | 64 patterns of each level through the chains | slice in Icarus, top in Verilator with four seeds; every known bit matches, and a flipped bit, a cut chain and a pulse on both clocks each fail | `dft-1` | met |
 
 ### Open items
 
@@ -77,7 +93,11 @@ Nothing is open at sign-off. These stay listed:
   but is an RTL change.
 - Scan test of the top's own flops needs the slice rail on (design review,
   row DR-17).
-- Capture is not a timed mode (see the weaknesses below).
+- Release 1.1 needs its whole `make signoff` from a clean checkout and
+  `signoff run --release` on that build.
+- The scan patterns test neither the SRAM macros nor the clamp enables
+  (design review, rows DR-24 and DR-26). The chip's memory test must cover
+  the macros.
 
 ### Known weaknesses
 
@@ -102,11 +122,27 @@ Nothing is open at sign-off. These stay listed:
 - The static drop at 1.25 times the workload is scaled through the rails'
   voltage in a separate sign-off configuration, at TT only; the top draws
   each slice's current at the middle of its supply pins.
-- Capture is not a timed mode. The `reg_clk` tree is about 0.5 ns earlier
-  than the `clk` tree, so `reg_clk` to `clk` paths would miss hold if one
-  capture pulse reached both domains at once; shift does not check that
-  hold, which rests on no chain passing from `reg_clk` into `clk` (the
-  target check holds it). The hand-off's scan description says so.
+- Capture must pulse `clk` or `reg_clk`, never both: the `reg_clk` tree is
+  about 0.5 ns earlier, so `reg_clk` to `clk` paths would miss hold under
+  one common pulse. Capture timing cuts that hold, and the pattern check
+  fails when a pattern pulses both.
+- The stuck-at coverage rests on the kit's fakeram behavioural model: the
+  test model counts the 1 bits that the last shift edge of a load reads
+  back from the edge before, as that model gives them. A fault that can
+  reach an SRAM input in shift leaves that SRAM unknown, and the faults on
+  the SRAM inputs and address logic are not covered.
+- `scan_en` is held by case analysis in every timed mode, so its paths to
+  the scan enables are not timed by sign-off; the flow bounds the test
+  inputs to one 10 ns period and the procedure changes `scan_en` only in a
+  cycle without a clock pulse (design review, row DR-27).
+- The pattern check simulates the top in two-state Verilator with four
+  seeds, so a known expected bit that wrongly depends on an unknown is
+  caught only when a seed changes it; a four-state run of its first four
+  patterns (`make patcheck-top-four-state`) is not part of `make signoff`.
+  Chain-test credit for faults on the shift paths and the scan flops'
+  clock paths is given by a structural argument, not by fault simulation,
+  and 3,587 scan-enable faults at the top that the chain tests do not
+  prove stay undetected.
 - One coverage arm stays unreached in `fre_egress` and one in `fre_sweep`
   (the `TICKS` of 7, which `fre_regs` never passes); the run record on the
   testbench explains both.
@@ -125,7 +161,10 @@ Release 1.0 is commit e0b1da6 with the build of `closure-5`.
     SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Later commits change only the documents and run records.
+Release 1.0 stays buildable from its commit: `make signoff` in a checkout
+of e0b1da6 with an empty build folder rebuilds it. The commits after it
+add the capture mode, the stuck-at patterns and the pattern check of
+release 1.1, which are not part of release 1.0's hand-off.
 
 `make handoff` builds `build/handoff/fre_slice` and `build/handoff/fre_top`,
 and `make handoff-check` reads every view back (KLayout the GDS, OpenROAD
@@ -139,10 +178,12 @@ SDC). Each folder holds:
 | Liberty | timing views at SS, TT and FF, with the slice pins' limits |
 | netlist | final Verilog netlist |
 | SPEF | one per extraction corner |
-| SDC | one per mode, written by the timer with every value resolved |
+| SDC | one per mode (`capture` included), written by the timer with every value resolved |
 | UPF | supplies, the switched rail and the clamps |
 | pin order | the top's port order file |
-| scan | chain ports, lengths, clock domains, lockup latches, shift procedure, and the note that capture must pulse `core_clk` and `reg_clk` apart |
+| scan | chain ports, lengths, clock domains, lockup latches, shift and capture procedures, test model, pattern count, coverage by class and the pattern file format |
+| patterns | stuck-at patterns of the final netlist, gzip (release 1.1) |
+| coverage | fault counts by class, coverage, test time and the faults left by unit and reason (release 1.1) |
 | sign-off | verdict and main figures of the level's sign-off run |
 
 The integration notes explain how each view is used, the placement of the
@@ -181,6 +222,7 @@ tall as the buffer macro stacks need.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration of each level, our Tcl hooks, the top's pin order |
 | `scripts/` | CI and sign-off drivers, four-state reset run, power cycle, scan shift |
+| `dft/` | stuck-at ATPG (`dft/atpg`) and the pattern check (`dft/patcheck`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `designs/` | design descriptions read by the sign-off tool |
 | `upf/` | power intent |
@@ -193,8 +235,9 @@ The project needs the tools installed on the build machine on the PATH: `signoff
 sign-off command, which judges every level; only its SIGNOFF PASS signs a
 level off), Verilator, Icarus Verilog, Yosys with read_slang, SymbiYosys
 (`sby`, with Z3) for the mutant proofs, OpenROAD and
-OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), KLayout and
-Python 3. `make model` also needs Debian's `rumur`. Only the ASAP7 kit is
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), KLayout,
+Python 3 with python-sat 1.9.dev27 from PyPI (the ATPG's SAT search;
+`.ci/run` installs it) and g++. `make model` also needs Debian's `rumur`. Only the ASAP7 kit is
 used.
 
 ## Commands
@@ -211,7 +254,10 @@ used.
 | `make slice-check-final`, `make top-check-final` | utilization, aspect, channels, pin sides, macros, scan chains, routing layers, SLVT share and bumps on the final layouts |
 | `make scan-shift` | shift through every chain of both final netlists (Icarus) |
 | `make xcheck XCHECK_STAGE=6_final` | four-state reset run of both final netlists (Icarus) |
-| `make flat-timing` | both levels flat in OpenSTA from sign-off's netlists and parasitics, every mode at SS and FF with sign-off's SDC files; fails on an unannotated driver |
+| `make flat-timing` | both levels flat in OpenSTA from sign-off's netlists and parasitics, every mode at SS and FF with sign-off's SDC files (`FRE_FLAT_MODES` picks some); fails on an unannotated driver |
+| `make atpg LEVEL=fre_slice`, `LEVEL=fre_top` | stuck-at patterns, coverage report and fault classes of a level's final netlist in `build/dft/LEVEL`, the top flat; fails below 95% test coverage |
+| `make atpg-selftest` | the ATPG on hand-written netlists with known fault classes, its bad inputs and the memory model against the kit's SRAM models (in CI) |
+| `make patcheck-slice`, `make patcheck-top` | the first 64 patterns of a level simulated through the chains on the final netlists; `make patcheck-bad` shows a flipped bit, a cut chain and a two-clock capture failing |
 | `make power-cycle` | the power-cycle simulation on the RTL and the final netlists, its bad inputs, and the UPF read back against the netlist |
 | `make ir125` | static drop at 1.25 times the workload at both levels, added along each rail, with maps in `runs/img/` |
 | `make verif` | equivalence proofs of two bank mutants (sby, in CI) |
