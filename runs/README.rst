@@ -576,15 +576,16 @@ is an estimate.
      -
      - 97.00% slice, 95.72% top (listed); 96.22% and 95.04% collapsed
    * - ``bypass-trial-1``
-     - branch ``bypass-trial``
+     - 07f2667 (branch ``bypass-trial``)
      - both
      - trial of an SRAM bypass in test mode and the clamp override from
-       ``scan_en``: slice to GDS, top to GDS
-     - -9.6 slice (own STA on the flow's SPEF, SS)
+       ``scan_en``: slice to GDS, top to detailed routing, its ECO stopped
+       (FLW-0924)
+     - -9.6 slice (sign-off slack, SS); top +17.1 before the ECO
      - -12.7 slice
-     - +12.8 slice (capture, FF)
+     - +12.8 slice (FF); top -7.6 before the ECO
      -
-     -
+     - top ECO 213 routing violations
      - slice test coverage 95.26% listed, 93.17% collapsed with black-box
        SRAMs; not adopted
    * - ``dft-1``

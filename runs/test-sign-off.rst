@@ -129,14 +129,44 @@ dropping the known ``we_in`` at the last edge passes, since both models read
 the old word then, so that condition is conservative.
 
 The second fix in line was an SRAM bypass in test mode. Run
-``bypass-trial-1`` (branch ``bypass-trial``) routed each wrapper's write
-data to its read data while ``test_mode`` is high and took the clamp
-override from ``scan_en``. The bench passed at both levels, but three new
-mutants on the bypass survived at the top (25 of 30 against 26), the slice
-reached 95.26% listed and only 93.17% collapsed, since the SRAM side of
-each multiplexer stays untestable, and the routed slice lost 32 ps of setup
-(-9.6 ps at SS on ``execute_bypass`` to ``slot_valid``, not an SRAM path)
-with nine slew misses on its ``test_mode`` tree. It was not adopted.
+``bypass-trial-1`` (commit 07f2667 on the branch ``bypass-trial``) routed
+each wrapper's write data to its read data while ``test_mode`` is high and
+took the clamp override from ``scan_en``. The bench passed at both levels,
+but three new mutants on the bypass survived at the top (25 of 30 against
+26), since the bench never reads in test mode. The slice reached 95.26%
+listed and only 93.17% collapsed with black-box SRAMs, because the SRAM
+side of each multiplexer stays untestable. The bypass adds 31 ps to each
+read path, and the layouts moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``closure-5``
+     - ``bypass-trial-1``
+   * - slice cells, final
+     - 21,956
+     - 24,081
+   * - slice setup at SS, final (sign-off)
+     - +22.6 ps
+     - -9.6 ps (``execute_bypass`` to ``slot_valid[60]``, not an SRAM path)
+   * - slice slew at FF
+     - 0 pins over
+     - 9 pins on the ``test_mode`` tree at 326.9 ps (limit 320)
+   * - worst SRAM read path, slice / top, routed at SS
+     - +144.7 / +94.8 ps
+     - +110.3 / +31.7 ps
+   * - top, routed before the ECO: setup / hold / slew misses
+     - -7.3 / -2.4 ps / 0
+     - +17.1 / -7.6 ps / 39 (on ``test_mode`` nets)
+   * - top ECO
+     - passes, final +3.0 ps
+     - stopped with 213 routing violations between the data macros
+
+Repair after the clock tree skips the ``test_mode`` nets, which case
+analysis holds, so only the placement's repair buffered them. The bypass
+was not adopted, since the memory model met the target without a change to
+the design.
 
 Run ``dft-1``
 -------------
