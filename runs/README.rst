@@ -542,6 +542,18 @@ is an estimate.
      -
      -
      - every check run passes; other modes as ``closure-5``
+   * - ``capture-2``
+     - 8d683d1
+     - both
+     - whole ``signoff run --record`` of each level on the build of
+       ``closure-5``, capture among the modes
+     - +22.6 slice, +3.0 top (SS); capture as ``capture-1``
+     -
+     - +13.4 slice, +11.7 top (FF)
+     -
+     - 0 (sign-off)
+     - SIGNOFF PASS at both levels (28 and 29 checks); ``runs/signoff.csv``
+       renewed
    * - ``atpg-blackbox-1``
      - c054575 (``ATPG_SRAM=blackbox``)
      - both

@@ -63,6 +63,20 @@ exception count rose from 6 to 8 (slice) and 17 to 23 (top), so the record
 check fails until the next whole run renews ``runs/signoff.csv`` with
 ``--record``; ``make signoff`` does that.
 
+Run ``capture-2`` is the whole ``signoff run`` of each level with
+``--record`` at 8d683d1 on the same build, which renewed
+``runs/signoff.csv`` (the exception and endpoint counts of the new mode).
+Both levels pass every check with capture among the modes:
+
+::
+
+    SIGNOFF PASS fre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The capture slack equals that of ``capture-1``, and the other figures those
+of ``closure-5``. The hand-off's sign-off summaries were not written from
+this run.
+
 Stuck-at coverage
 -----------------
 

@@ -28,8 +28,10 @@ read-back. `signoff run --release` on the same build gives SIGNOFF PASS at
 both levels (`release-3`). `signoff/pending` is empty.
 
 Release 1.1 adds test sign-off and is not cut yet. Capture is timed as a
-mode of its own at both levels and passes sign-off's timing and crossing
-checks and flat timing on the build of `closure-5` (run `capture-1`).
+mode of its own at both levels. On the build of `closure-5` the whole
+sign-off run of each level, capture included, gives SIGNOFF PASS (run
+`capture-2`, 28 and 29 checks), and flat timing passes in capture
+(`capture-1`).
 Stuck-at patterns of the final netlists of that build reach 97.00% test
 coverage in the slice and 95.72% at the top against the 95% target, and
 the first 64 patterns of each level pass the pattern check through the
@@ -43,8 +45,8 @@ The layouts of `closure-5` repeat those of `closure-3` (a clean run at
 
 The figures below come from `closure-5` at commit e0b1da6, except the rows
 on capture timing, stuck-at coverage and the pattern check, which come
-from runs `capture-1` (7703c45) and `dft-1` (c054575) on the build of
-`closure-5`. The run table in `runs/` gives each run's commit. Figures that cross an SRAM rest on the
+from runs `capture-1` (7703c45), `capture-2` (8d683d1) and `dft-1`
+(c054575) on the build of `closure-5`. The run table in `runs/` gives each run's commit. Figures that cross an SRAM rest on the
 fakeram typical-only views and are estimates, and so are the SRAM part of
 the power and the drop.
 
@@ -74,7 +76,7 @@ the power and the drop.
 | scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-5` | met |
 | power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-5` | met |
 | power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-5` | estimates |
-| capture timing | a mode of its own at 10 ns, hold within each clock, ports at 3 ns | slice hold +13.4 ps at FF; top hold +11.7 ps at FF, setup +1,064.5 ps at SS; flat timing +1,064.5 / +11.8 ps | `capture-1` (sign-off timing and crossings on the build of `closure-5`) | met |
+| capture timing | a mode of its own at 10 ns, hold within each clock, ports at 3 ns | slice hold +13.4 ps at FF; top hold +11.7 ps at FF, setup +1,064.5 ps at SS; flat timing +1,064.5 / +11.8 ps | `capture-2` (sign-off on the build of `closure-5`), `capture-1` (flat) | met |
 | stuck-at test coverage (slice) | at least 95% | 97.00% of listed faults, 96.22% collapsed; 2,807 patterns and 4 chain tests, 19.7 ms at 100 MHz | `dft-1` | met (estimate: SRAM behaviour from the kit's fakeram model) |
 | stuck-at test coverage (top, flat) | at least 95% | 95.72% listed, 95.04% collapsed; 6,233 patterns and 4 chain tests, 67.5 ms | `dft-1` | met, thin (estimate as above) |
 | pattern check | 64 patterns of each level through the chains | slice in Icarus, top in Verilator with four seeds; every known bit matches, and a flipped bit, a cut chain and a pulse on both clocks each fail | `dft-1` | met |
