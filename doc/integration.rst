@@ -11,7 +11,9 @@ Release 1.0 of the block is signed off: both levels give SIGNOFF PASS, also
 with the release bars, on the build of run ``closure-5``, a whole
 ``make signoff`` from a clean checkout at commit e0b1da6.
 Each level's hand-off folder carries its own sign-off summary with the
-verdict, the open items and the main figures.
+verdict, the open items and the main figures. Release 1.1 adds the capture
+mode, the stuck-at patterns and their coverage reports to the hand-off; its
+whole ``make signoff`` from a clean checkout has not been run yet.
 
 Hand-off views
 --------------
