@@ -283,6 +283,10 @@ bits that Icarus gives as known equal the ATPG's known bits exactly (slice
 197,254, top 137,737 in the four-state run of its first four patterns), and
 every Verilator seed agrees with Icarus on them.
 
+``make patcheck-top-four-state`` on the patterns of ``dft-1``, run once
+after it at 6e4924d: the first four capture patterns of the top in Icarus,
+0 of 138,304 compared bits differ (438 s).
+
 What was not run
 ----------------
 
