@@ -613,6 +613,17 @@ is an estimate.
      -
      - test coverage 97.00% slice, 95.72% top; pattern checks and bad
        inputs pass
+   * - ``four-state-1``
+     - 5880bd2
+     - fre_top
+     - ``make patcheck-top-four-state`` on the first 64 patterns of
+       ``dft-1`` in Icarus, on the build of ``closure-5``
+     - not timed
+     -
+     -
+     -
+     -
+     - PASS: 0 of 1,175,588 known bits differ, none unknown (4,050 s)
 
 Records
 -------

@@ -287,14 +287,34 @@ every Verilator seed agrees with Icarus on them.
 after it at 6e4924d: the first four capture patterns of the top in Icarus,
 0 of 138,304 compared bits differ (438 s).
 
+Run ``four-state-1``, at 5880bd2 on the build of ``closure-5`` and the
+patterns of ``dft-1``: the same target on the first 64 capture patterns and
+the four chain tests, in three Icarus segments side by side with a longer
+time-out, outside ``make signoff``::
+
+    make patcheck-top-four-state PATCHECK_TOP_FOUR_STATE=64 PATCHECK_THREADS=3 \
+        PATCHECK="python3 dft/patcheck/patcheck.py --threads 3 --sram-data model --timeout 7000" \
+        PATCHECK_OUT=build/dft/patcheck64
+
+    patcheck: segment0 simulated in 4011 s
+    patcheck: segment1 simulated in 4033 s
+    patcheck: segment2 simulated in 3787 s
+    patcheck: PASS fre_top: 0 of 1175588 compared bits differ (1151908 unload, 23680 po), 68 patterns (64 capture), icarus, 4050 s
+
+A bit that the file gives as 0 or 1 and that Icarus leaves unknown counts
+as a mismatch, so every known bit of these 64 patterns is known and equal
+in four-state simulation, the same 1,175,588 bits that the Verilator seeds
+compare.
+
 What was not run
 ----------------
 
 - The whole ``make signoff`` of release 1.1 from a clean checkout and
   ``signoff run --release`` on its build.
-- The top's pattern check simulates 64 of its patterns in two-state
-  simulation; the four-state run of its first four patterns and the
-  slice's whole set in Verilator were run once, outside ``make signoff``.
+- The top's pattern check in ``make signoff`` simulates 64 of its
+  patterns in two-state simulation; the four-state runs of its first four
+  and first 64 patterns (``four-state-1``) and the slice's whole set in
+  Verilator were run once each, outside ``make signoff``.
 - Chain-test credit for the shift and clock paths rests on a structural
   argument (a stuck value freezes the shifted stream, and each chain test
   unloads both values), not on fault simulation.

@@ -139,8 +139,9 @@ Nothing is open at sign-off. These stay listed:
   cycle without a clock pulse (design review, row DR-27).
 - The pattern check simulates the top in two-state Verilator with four
   seeds, so a known expected bit that wrongly depends on an unknown is
-  caught only when a seed changes it; a four-state run of its first four
-  patterns (`make patcheck-top-four-state`) is not part of `make signoff`.
+  caught only when a seed changes it. A four-state run of its first 64
+  patterns in Icarus passes (`four-state-1`, 68 minutes at three threads),
+  but it is not part of `make signoff`.
   Chain-test credit for faults on the shift paths and the scan flops'
   clock paths is given by a structural argument, not by fault simulation,
   and 3,587 scan-enable faults at the top that the chain tests do not
