@@ -7,13 +7,14 @@ ingress pipeline, so it places the block twice. The ports and registers are
 specified in the Ischia-FRE interface, and the floorplan, clocking and power
 plan in the Ischia-FRE specification.
 
-Release 1.0 of the block is signed off: both levels give SIGNOFF PASS, also
-with the release bars, on the build of run ``closure-5``, a whole
-``make signoff`` from a clean checkout at commit e0b1da6.
-Each level's hand-off folder carries its own sign-off summary with the
-verdict, the open items and the main figures. Release 1.1 adds the capture
-mode, the stuck-at patterns and their coverage reports to the hand-off; its
-whole ``make signoff`` from a clean checkout has not been run yet.
+Release 1.1 of the block is signed off: both levels give SIGNOFF PASS, also
+with the release bars, on the build of run ``closure-6``, a whole
+``make signoff`` from a clean checkout at commit 5880bd2. Next to release
+1.0 (commit e0b1da6, run ``closure-5``), whose layout, netlists and timing
+views it repeats, it adds the capture mode, the stuck-at patterns of both
+final netlists and their coverage reports to the hand-off. Each level's
+hand-off folder carries its own sign-off summary with the verdict, the open
+items and the main figures.
 
 Hand-off views
 --------------

@@ -624,6 +624,29 @@ is an estimate.
      -
      -
      - PASS: 0 of 1,175,588 known bits differ, none unknown (4,050 s)
+   * - ``closure-6``
+     - 5880bd2
+     - both
+     - ``make signoff`` from a clean checkout with the test steps of
+       release 1.1: SIGNOFF PASS at both levels, 18 of 18 steps pass
+     - +22.6 slice, +3.0 top (sign-off, SS)
+     - 0
+     - +13.4 slice, +11.7 top (sign-off, FF, every mode)
+     - 0 after 3 extra iterations (top)
+     - 0 (router and sign-off)
+     - layouts, figures and pattern files as ``closure-5`` and ``dft-1``;
+       test coverage 97.00% slice, 95.72% top; the release 1.1 build
+   * - ``release-4``
+     - 5880bd2
+     - both
+     - ``signoff run --release`` on the build of ``closure-6``
+     - as ``closure-6``
+     -
+     -
+     -
+     -
+     - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks):
+       release 1.1
 
 Records
 -------
@@ -663,6 +686,8 @@ Records
   against sign-off timing, the drop target's fault, and the release runs
 - Closure run 5: every check passing from a clean checkout, the release
   run on its build, and what limits the top's setup margin
+- Closure run 6: release 1.1 from a clean checkout, the 18 steps with the
+  test steps among them, and the release run on its build
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current
@@ -671,7 +696,8 @@ Records
 ``img/fre_top_final.png`` from the routed databases
 (``flow/scripts/picture.py``), and ``make ir125`` draws the ``ir125_``
 maps. The committed ones come from ``closure-5`` (the layout pictures are
-the same files as from ``closure-3``). ``fre_slice_place.png`` and
+the same files as from ``closure-3``, and ``make pictures`` and
+``make ir125`` on the build of ``closure-6`` drew the same files again). ``fre_slice_place.png`` and
 ``fre_top_place.png`` came from the placed databases of ``slice-place-1``
 and ``top-place-3``, and the ``fre_top_macros_`` ones from the two macro
 arrangements (their record).

@@ -306,11 +306,14 @@ as a mismatch, so every known bit of these 64 patterns is known and equal
 in four-state simulation, the same 1,175,588 bits that the Verilator seeds
 compare.
 
+The whole ``make signoff`` of release 1.1 from a clean checkout, with
+these steps, and ``signoff run --release`` on its build ran afterwards as
+``closure-6`` and ``release-4`` (their record); its ATPG wrote the same
+pattern files as ``dft-1``.
+
 What was not run
 ----------------
 
-- The whole ``make signoff`` of release 1.1 from a clean checkout and
-  ``signoff run --release`` on its build.
 - The top's pattern check in ``make signoff`` simulates 64 of its
   patterns in two-state simulation; the four-state runs of its first four
   and first 64 patterns (``four-state-1``) and the slice's whole set in

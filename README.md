@@ -9,77 +9,69 @@ and punted fragments leave on a 256-bit egress stream. The design is ASAP7,
 with four hardened slices on a switched rail and 24 SRAM macros, taken from
 RTL to GDS with OpenROAD-flow-scripts and our own Tcl.
 
-![routed top level of run closure-5 with the four slices in the north row](runs/img/fre_top_final.png)
+![routed top level of runs closure-5 and closure-6 (the same layout) with the four slices in the north row](runs/img/fre_top_final.png)
 
 The Ischia-FRE specification, the Ischia-FRE interface (ports and
 registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-Release 1.0 is cut from run `closure-5`, `make signoff` from a clean
-checkout (an empty build folder) at commit e0b1da6, which took 3 h 18 min.
-Both levels give SIGNOFF PASS, the slice partition (`fre_slice`) with 28
-checks and the top level (`fre_top`) with 29, and each of the project's
-own checks passes: target checks of both layouts, scan shift through all
-20 chains, the four-state reset run, flat timing in every mode at SS and
-FF, the power-cycle simulation on the final netlists, the SRAM power check,
-the static drop at 1.25 times the peak workload and the hand-off with its
+Release 1.1 is cut from run `closure-6`, `make signoff` from a clean
+checkout (an empty build folder) at commit 5880bd2, which took 3 h 58 min.
+It adds test sign-off to release 1.0. Both levels give SIGNOFF PASS, the
+slice partition (`fre_slice`) with 28 checks and the top level (`fre_top`)
+with 29, with capture timed as a mode of its own beside func, slices_off
+and shift. All 18 steps pass: target checks of both layouts, scan shift
+through all 20 chains, the four-state reset run, flat timing in every mode
+(capture included) at SS and FF, the power-cycle simulation on the final
+netlists, the SRAM power check, the static drop at 1.25 times the peak
+workload, stuck-at ATPG of both final netlists (97.00% test coverage in
+the slice, 95.72% at the top, against 95%), the pattern check of the first
+64 patterns of each level through the chains, and the hand-off with its
 read-back. `signoff run --release` on the same build gives SIGNOFF PASS at
-both levels (`release-3`). `signoff/pending` is empty.
+both levels (`release-4`). `signoff/pending` is empty.
 
-Release 1.1 adds test sign-off and is not cut yet. Capture is timed as a
-mode of its own at both levels. On the build of `closure-5` the whole
-sign-off run of each level, capture included, gives SIGNOFF PASS (run
-`capture-2`, 28 and 29 checks), and flat timing passes in capture
-(`capture-1`).
-Stuck-at patterns of the final netlists of that build reach 97.00% test
-coverage in the slice and 95.72% at the top against the 95% target, and
-the first 64 patterns of each level pass the pattern check through the
-chains (run `dft-1`). The whole `make signoff` of release 1.1 from a clean
-checkout, with these steps, and `signoff run --release` on its build have
-not been run, so release 1.0 stays the signed-off release.
+The layouts of `closure-6` repeat those of `closure-5` (release 1.0, a
+clean run at e0b1da6), `closure-4` and `closure-3`, with the same figures,
+and its ATPG wrote the same pattern files as `dft-1`.
 
-The layouts of `closure-5` repeat those of `closure-3` (a clean run at
-2d40ffe, whose drop target stopped on the scaled run's own bar) and
-`closure-4` (c99ede3, on `closure-3`'s build), with the same figures.
-
-The figures below come from `closure-5` at commit e0b1da6, except the rows
-on capture timing, stuck-at coverage and the pattern check, which come
-from runs `capture-1` (7703c45), `capture-2` (8d683d1) and `dft-1`
-(c054575) on the build of `closure-5`. The run table in `runs/` gives each run's commit. Figures that cross an SRAM rest on the
-fakeram typical-only views and are estimates, and so are the SRAM part of
-the power and the drop.
+The figures below come from `closure-6` at commit 5880bd2, except the bad
+inputs of the pattern check, which ran in `dft-1` (c054575) on the build of
+`closure-5`. The run table in `runs/` gives each run's commit. Figures that
+cross an SRAM rest on the fakeram typical-only views and are estimates, and
+so are the SRAM part of the power and the drop and the stuck-at coverage,
+whose SRAM behaviour comes from the kit's fakeram behavioural model.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-5` | met |
-| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-5` | met |
-| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-5` | met, thin |
-| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-5` | met |
-| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-5` | met |
-| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-5` | met |
-| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-5` | met |
-| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-5` | met |
-| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-5` | met |
-| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-5` | met |
-| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-5` | met (within 3 points) |
-| channels between slices | at most 10 um | 9.94 um | `closure-5` | met |
-| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-5` | met |
-| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-5` | met (estimates) |
-| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63% (through a slice), VSS 1.69% (in the top), each rail at its worst cell in either level | `closure-5` | met (estimates) |
-| latency, no contention | at most 12 cycles | 11 cycles | `closure-5` (sign-off's bench) | met |
-| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-5` (sign-off's bench) | met |
-| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed (target check; sign-off's count adds the tie cells: 21,956 and 38,238) | `closure-5` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
-| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-5` | met |
-| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-5` (sign-off's mutants check) | met |
-| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-5` (sign-off's coverage check) | met |
-| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-5` | met |
-| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-5` | met |
-| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-5` | estimates |
-| capture timing | a mode of its own at 10 ns, hold within each clock, ports at 3 ns | slice hold +13.4 ps at FF; top hold +11.7 ps at FF, setup +1,064.5 ps at SS; flat timing +1,064.5 / +11.8 ps | `capture-2` (sign-off on the build of `closure-5`), `capture-1` (flat) | met |
-| stuck-at test coverage (slice) | at least 95% | 97.00% of listed faults, 96.22% collapsed; 2,807 patterns and 4 chain tests, 19.7 ms at 100 MHz | `dft-1` | met (estimate: SRAM behaviour from the kit's fakeram model) |
-| stuck-at test coverage (top, flat) | at least 95% | 95.72% listed, 95.04% collapsed; 6,233 patterns and 4 chain tests, 67.5 ms | `dft-1` | met, thin (estimate as above) |
-| pattern check | 64 patterns of each level through the chains | slice in Icarus, top in Verilator with four seeds; every known bit matches, and a flipped bit, a cut chain and a pulse on both clocks each fail | `dft-1` | met |
+| clock, setup at SS (slice) | 1111 ps, 30 ps uncertainty, 5% derate | +22.6 ps, sign-off | `closure-6` | met |
+| hold at FF (slice) | 10 ps uncertainty | +13.4 ps, sign-off | `closure-6` | met |
+| clock, setup at SS (top) | 1111 ps | +3.0 ps in func, +8.3 ps in slices_off, sign-off | `closure-6` | met, thin |
+| hold (top) | 10 ps uncertainty | +11.7 ps at FF, +17.6 ps at TT, +25.5 ps at SS, sign-off, every mode | `closure-6` | met |
+| register clock, scan shift | 250 MHz, 100 MHz | timed in func, slices_off and shift at SS, TT and FF; shift setup +1,064.5 ps | `closure-6` | met |
+| I/O budgets | in 500 ps, out 560 ps, reg 1.6 ns | in the SDC, held by sign-off's port and SDC checks, each `scan_out` against the clock of its chain's last flop | `closure-6` | met |
+| flat timing of both levels | every mode, SS and FF | worst setup +11.8 ps (func SS), worst hold +11.8 ps (FF), every loaded driver annotated | `closure-6` | met |
+| slews and clock slews (top) | Liberty and SDC limits; clock 60 ps at TT | 0 pins over, worst 0.299 ns at SS; clock pins 44.9 ps at most | `closure-6` | met |
+| port buffers | a buffer at every port | 284 slice ports and 729 top ports, each with one (target check) | `closure-6` | met |
+| SLVT share | at most 35% of cells | slice 18.7%, top 12.0% (target check) | `closure-6` | met |
+| slice outline | about twice as tall as wide, 52% | 97.6 x 192.8 um (1.97), 50.1% routed | `closure-6` | met (within 3 points) |
+| channels between slices | at most 10 um | 9.94 um | `closure-6` | met |
+| routing layers | slice M5, grid M6; top M7, M8 and M9 both rails | held by the target check and sign-off's routing check | `closure-6` | met |
+| static drop at the workload | slice 0.4%, top 2.0% (the shares of 2.4%) | slice 0.24%; top VDD 1.12%, VDD_SW 1.06%, VSS 1.35% (sign-off) | `closure-6` | met (estimates) |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.40%, VDD_SW 1.63% (through a slice), VSS 1.69% (in the top), each rail at its worst cell in either level | `closure-6` | met (estimates) |
+| latency, no contention | at most 12 cycles | 11 cycles | `closure-6` (sign-off's bench) | met |
+| ingress throughput | at least 230 Gb/s | 230.42 Gb/s | `closure-6` (sign-off's bench) | met |
+| cells | about 22,000 per slice, 17,000 top | slice 18,822 synthesized, 21,805 placed; top 31,873 synthesized, 38,141 placed (target check; sign-off's count adds the tie cells: 21,956 and 38,238) | `closure-6` | the top is about twice its estimate, within the specification's limit of 34,000 synthesized cells |
+| die area | slice 18,822 um2, top 151,120 um2 at most | 18,821 and 151,119 um2 | `closure-6` | met |
+| mutants | 26 of 30, 14 of 20 at each level | top 28 and 20, slice 28 and 18 | `closure-6` (sign-off's mutants check) | met |
+| coverage | 90% lines and branches | top 99.8% lines, 99.6% branches; slice 100% and 99.2% | `closure-6` (sign-off's coverage check) | met |
+| scan | full scan | slice 4 chains of 695 or 696, top 16 chains of 1,079 or 1,080, shift simulated on the final netlists | `closure-6` | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | `closure-6` | met |
+| power at TT on the workload | none stated | top 123.1 mW with the slices, slice 19.2 mW | `closure-6` | estimates |
+| capture timing | a mode of its own at 10 ns, hold within each clock, ports at 3 ns | slice hold +13.4 ps at FF; top hold +11.7 ps at FF, setup +1,064.5 ps at SS; flat timing +1,064.5 / +11.8 ps | `closure-6` (sign-off and flat timing) | met |
+| stuck-at test coverage (slice) | at least 95% | 97.00% of listed faults, 96.22% collapsed; 2,807 patterns and 4 chain tests, 19.7 ms at 100 MHz | `closure-6` | met (estimate: SRAM behaviour from the kit's fakeram model) |
+| stuck-at test coverage (top, flat) | at least 95% | 95.72% listed, 95.04% collapsed; 6,233 patterns and 4 chain tests, 67.6 ms | `closure-6` | met, thin (estimate as above) |
+| pattern check | 64 patterns of each level through the chains | slice in Icarus, top in Verilator with four seeds; every known bit matches (195,909 and 1,175,588 bits); a flipped bit, a cut chain and a pulse on both clocks each fail | `closure-6`, bad inputs `dft-1` | met |
 
 ### Open items
 
@@ -95,11 +87,15 @@ Nothing is open at sign-off. These stay listed:
   but is an RTL change.
 - Scan test of the top's own flops needs the slice rail on (design review,
   row DR-17).
-- Release 1.1 needs its whole `make signoff` from a clean checkout and
-  `signoff run --release` on that build.
 - The scan patterns test neither the SRAM macros nor the clamp enables
   (design review, rows DR-24 and DR-26). The chip's memory test must cover
   the macros.
+- The top's stuck-at test coverage is 95.72% of listed faults and 95.04%
+  collapsed, close to the 95% target. Most of what is left sits behind the
+  SRAM read data and on the SRAM inputs (32,392 listed faults untestable
+  under the memory model), and an SRAM bypass in test mode, tried as
+  `bypass-trial-1`, cost the slice setup and the top's ECO its routing; it
+  was not adopted (record of the test sign-off).
 
 ### Known weaknesses
 
@@ -156,6 +152,21 @@ Nothing is open at sign-off. These stay listed:
   among all registers, the slices' included, so its input paths differ
   from sign-off's by up to 11.5 ps (run record of `closure-3`).
 
+## Release 1.1
+
+Release 1.1 is commit 5880bd2 with the build of `closure-6`.
+`signoff run --release` on it (run `release-4`) gives:
+
+    SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`make signoff` in a checkout of 5880bd2 with an empty build folder rebuilds
+it. The commits after 5880bd2 change only documents and run records. Next
+to release 1.0 it adds the `capture` mode at both levels (sign-off and flat
+timing), the stuck-at patterns and coverage of both final netlists, and
+their pattern check through the chains; the layouts, netlists and timing
+views are the same as release 1.0's.
+
 ## Release 1.0
 
 Release 1.0 is commit e0b1da6 with the build of `closure-5`.
@@ -165,9 +176,10 @@ Release 1.0 is commit e0b1da6 with the build of `closure-5`.
     SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0 stays buildable from its commit: `make signoff` in a checkout
-of e0b1da6 with an empty build folder rebuilds it. The commits after it
-add the capture mode, the stuck-at patterns and the pattern check of
-release 1.1, which are not part of release 1.0's hand-off.
+of e0b1da6 with an empty build folder rebuilds it. Its hand-off has no
+capture SDC, patterns or coverage report.
+
+## Hand-off
 
 `make handoff` builds `build/handoff/fre_slice` and `build/handoff/fre_top`,
 and `make handoff-check` reads every view back (KLayout the GDS, OpenROAD
