@@ -165,7 +165,18 @@ it. The commits after 5880bd2 change only documents and run records. Next
 to release 1.0 it adds the `capture` mode at both levels (sign-off and flat
 timing), the stuck-at patterns and coverage of both final netlists, and
 their pattern check through the chains; the layouts, netlists and timing
-views are the same as release 1.0's.
+views are the same as release 1.0's. Its hand-off gains these files in
+each level's folder (`X` is `fre_slice` or `fre_top`):
+
+| file | contents |
+|---|---|
+| `X_capture.sdc` | constraints of the capture mode, written by the timer |
+| `X_patterns.txt.gz` | stuck-at patterns (2,807 and 6,233) and the 4 chain tests, in the plain format that the scan description specifies |
+| `X_coverage.txt` | fault counts by class, listed and collapsed, fault and test coverage, pattern count, test time at 100 MHz and the faults left by unit and reason |
+
+and `X_scan.txt`, the scan description, now gives the capture procedure,
+the test model, the pattern count, the coverage by class and the pattern
+file format.
 
 ## Release 1.0
 
