@@ -272,7 +272,7 @@ used.
 |---|---|
 | `bash .ci/run` | the landing checks, the same as `make ci` |
 | `make ci` | bench, mutants and coverage, mutant proofs, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below; fails unless every level says SIGNOFF PASS and every one of the project's own checks passes |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below; fails unless every level says SIGNOFF PASS and every one of the project's own checks passes (about 4 hours at eight flow threads in `closure-6`) |
 | `make slice-final`, `make top-final` | the flow of a level to GDS (the top builds the slice first) |
 | `make top-eco` | the top's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place |
 | `make handoff` | both levels to GDS with their views, then GDS, LEF, Liberty, netlist, SPEF of each corner, SDC of each mode, UPF, pin order, scan description and sign-off results in `build/handoff/` |
@@ -283,7 +283,7 @@ used.
 | `make flat-timing` | both levels flat in OpenSTA from sign-off's netlists and parasitics, every mode at SS and FF with sign-off's SDC files (`FRE_FLAT_MODES` picks some); fails on an unannotated driver |
 | `make atpg LEVEL=fre_slice`, `LEVEL=fre_top` | stuck-at patterns, coverage report and fault classes of a level's final netlist in `build/dft/LEVEL`, the top flat; fails below 95% test coverage |
 | `make atpg-selftest` | the ATPG on hand-written netlists with known fault classes, its bad inputs and the memory model against the kit's SRAM models (in CI) |
-| `make patcheck-slice`, `make patcheck-top` | the first 64 patterns of a level simulated through the chains on the final netlists; `make patcheck-bad` shows a flipped bit, a cut chain and a two-clock capture failing |
+| `make patcheck-slice`, `make patcheck-top` | the first 64 patterns of a level simulated through the chains on the final netlists; `make patcheck-bad` shows a flipped bit, a cut chain and a two-clock capture failing; `make patcheck-top-four-state` runs the top's first `PATCHECK_TOP_FOUR_STATE` patterns (4) in four-state Icarus, about nine minutes for four |
 | `make power-cycle` | the power-cycle simulation on the RTL and the final netlists, its bad inputs, and the UPF read back against the netlist |
 | `make ir125` | static drop at 1.25 times the workload at both levels, added along each rail, with maps in `runs/img/` |
 | `make verif` | equivalence proofs of two bank mutants (sby, in CI) |
