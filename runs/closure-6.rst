@@ -140,6 +140,10 @@ With ``--release`` an open item fails, and none is open. The ``record``
 check compares the run's figures with ``runs/signoff.csv`` and passes all
 17 items at each level. Release 1.1 is this build at 5880bd2.
 
+The landing checks (``bash .ci/run`` with an empty home folder) on a clean
+clone at dbf411e, the commit that records this run: 12 passed, 0 failed,
+in about 13 minutes.
+
 What was not checked
 --------------------
 
