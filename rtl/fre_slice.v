@@ -364,6 +364,7 @@ module fre_slice (
         .slot_valid      (slot_valid[b]),
         .slot_stamp      (slot_stamp),
         .epoch           (epoch),
+        .epoch_step      (tick_q),
         .timeout_ticks   (timeout_ticks_q),
         .pressure        (pressure_q),
         .expire_all      (expire_all_q),

@@ -1,7 +1,8 @@
 // Timer sweep of one bank. A pointer walks the slots one per cycle and stops on a
 // slot that must expire, offering it to the bank until the bank takes it or the slot
 // no longer qualifies. Under buffer pressure the age threshold steps down after each
-// full pass, so the oldest slots go first.
+// full pass, so the oldest slots go first. The threshold is an age, so it rises with
+// every age at the edge at which the epoch advances.
 module fre_sweep (
   input  wire         clk,
   input  wire         rst_n,
@@ -9,6 +10,7 @@ module fre_sweep (
   input  wire [63:0]  slot_valid,
   input  wire [191:0] slot_stamp,
   input  wire [2:0]   epoch,
+  input  wire         epoch_step,
   input  wire [2:0]   timeout_ticks,
   input  wire         pressure,
   input  wire         expire_all,
@@ -43,6 +45,10 @@ module fre_sweep (
 
   wire advance = !nominate | taken;
 
+  // Threshold after this cycle's tick: every age rises by one at the edge where
+  // epoch_step is high, so the threshold does too, up to 7 (ages count modulo 8)
+  wire [2:0] level_aged = (epoch_step && level != 3'd7) ? level + 3'd1 : level;
+
   // Pointer and pressure threshold
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -54,8 +60,10 @@ module fre_sweep (
       end
       if (!pressure) begin
         level <= 3'd7;
-      end else if (advance && pointer == 6'd63 && level != 3'd0) begin
-        level <= level - 3'd1;
+      end else if (advance && pointer == 6'd63 && level_aged != 3'd0) begin
+        level <= level_aged - 3'd1;
+      end else begin
+        level <= level_aged;
       end
     end
   end
