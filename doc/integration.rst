@@ -351,7 +351,7 @@ manager, and the block needs no power switch of its own:
      - the board switches ``VDD_SW`` on, and once the rail is good the power
        manager lowers ``pwr_off_req``
      - the slice resets are held for 16 cycles, the clamps release and every
-       slice clears its slots (about 70 cycles)
+       slice clears its slots
    * - 5
      - the block lowers ``pwr_off_ack``
      - fragments go to the slices again. ``pwr_off_req`` may rise again

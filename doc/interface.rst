@@ -211,7 +211,8 @@ holds, where L is ``in_length`` and O is ``in_offset``:
 - 8 O + L is more than 2048 (this covers L above 2048)
 - ``in_last`` is low and L is not a multiple of 8
 
-While the slices are off or draining (see Power sequence) every fragment that
+While the slices are off, powering up or draining (see Power sequence), judged
+at the edge at which the fragment's final cell is written, every fragment that
 passes these checks is punted with reason ``POWER``. Otherwise the fragment
 goes to its slot.
 
@@ -296,18 +297,21 @@ ticks, where a tick comes every (``PRESCALE`` + 1) x 256 cycles. The slot
 expires between ``TICKS`` and ``TICKS`` + 1 tick periods after the last
 fragment was stored in it, once the timer sweep reaches it. The expiry needs
 the bank's record register, so while egress backpressure holds that register
-full the expiry waits. Once the register frees, the slot can take up to 8
-more ticks to expire, since its age is kept modulo 8. An expired slot is
-punted with reason ``TIMEOUT``. Each stored fragment leaves as a punted
-fragment and the slot empties. A fragment and an expiry for one slot are
-ordered. A fragment handled first refreshes the slot, and the expiry is then
-dropped. An expiry handled first punts the stored fragments, and the new
-fragment then opens the slot again.
+full the expiry waits. Once the register frees, or once expiry by age is
+turned on again, the slot can take up to 8 more ticks to expire, since its age
+is kept modulo 8. A change of ``TICKS`` or ``TIMEOUT_EN`` applies to every
+slot at once, by its age. An expired slot is punted with reason ``TIMEOUT``.
+Each stored fragment leaves as a punted fragment and the slot empties. A
+fragment and an expiry for one slot are ordered. A fragment handled first
+refreshes the slot, and the expiry is then dropped. An expiry handled first
+punts the stored fragments, and the new fragment then opens the slot again.
 
 When free buffer cells plus cells held by queued egress jobs fall below 64,
 the sweep expires valid slots, oldest first, with reason ``PRESSURE``, until
-the count recovers. Age is kept in ticks modulo 8, so among slots that have
-not been written for 8 ticks or more the order is free. That can happen only
+the count recovers. The sweeps see the count a few cycles late, so once enough
+cells have come back, pressure can still expire up to 4 more slots in each bank
+and 18 in all. Age is kept in ticks modulo 8, so among slots that have not
+been written for 8 ticks or more the order is free. That can happen only
 while expiry by age is off or held up by backpressure. Backpressure at the
 egress alone never expires a slot, since the cells of queued jobs count as
 returning. ``in_ready`` falls instead.
@@ -326,7 +330,8 @@ Punt reasons
      - reassembled frame
    * - 1
      - ``POWER``
-     - slices off or draining, or a slot expired by the power-down drain
+     - slices off, powering up or draining, or a slot expired by the power-down
+       drain
    * - 2
      - ``LENGTH``
      - failed an ingress check
@@ -393,7 +398,8 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until ``reg_ack`` is high for one cycle of
 ``reg_clk``. It lowers ``reg_req`` in the next cycle, and can raise it again
 one cycle later. The port takes the new request once the previous handshake
-has ended inside, so an access takes a few cycles of each clock.
+has ended inside. An access takes at most 10 cycles of ``reg_clk`` from the
+rise of ``reg_req`` to ``reg_ack`` while ``rst_n`` is high.
 
 The registers live in the core domain and are 32 bits wide. A read of an
 unmapped address returns 0 and a write to it, or to a read-only register, is
@@ -421,13 +427,13 @@ ignored.
      - ``TIMEOUT``
      - RW
      - 0x000403FF
-     - bits 15:0 ``PRESCALE``, bits 18:16 ``TICKS``
+     - bits 15:0 ``PRESCALE``, bits 18:16 ``TICKS``, other bits read as 0
    * - 0x0C
      - ``STATUS``
      - RO
      - none
      - bits 2:0 power state, bit 3 clamps on, bit 4 ``pwr_off_ack``, bits 11:8
-       slices ready, bits 26:16 free cells
+       slices ready, bits 26:16 free cells, other bits read as 0
    * - 0x10
      - ``FRAGS_IN``
      - RO
@@ -465,14 +471,18 @@ whatever these fields hold. A write to ``TIMEOUT`` restarts the tick
 prescaler.
 
 Counters wrap at 2^32. The event of ``DROPPED_BEATS`` is the edge after the
-dropped beat is taken. The event of ``FRAGS_IN`` is the edge at which the
-final cell of a fragment is written, which is the edge after its final beat
-is taken, or later while the buffer stalls the write. The event of
-``FRAMES_OUT`` and ``PUNTS_OUT`` is the handshake edge of the final beat of a
-frame or punted fragment. Every counter adds its event one edge later, the
-same for all of them, which the register port cannot see. An event that
-reaches its counter in the cycle of a ``COUNT_CLEAR`` write is counted after
-the clear, so that counter reads 1.
+dropped beat is taken or, where ``in_ready`` is low in the cycle after it is
+taken, the edge after ``in_ready`` rises again. The event of ``FRAGS_IN`` is
+the edge at which the final cell of a fragment is written, which is the edge
+after its final beat is taken, or later while the buffer or the descriptor
+path stalls the write. The event of ``FRAMES_OUT`` and ``PUNTS_OUT`` is the
+handshake edge of the final beat of a frame or punted fragment. The event of
+``EXPIRIES`` is the edge after the top takes up the expired slot's last punted
+fragment for the egress, which is before that fragment's first beat is taken.
+Every counter adds its event one edge later, the same for all of them, which
+the register port cannot see. An event that reaches its counter in the cycle
+of a ``COUNT_CLEAR`` write is counted after the clear, so that counter reads
+1.
 
 The power state field reads 0 off, 1 powering up, 2 on, 3 draining. The
 clamps-on bit reads the clamp enable as applied, so it reads 0 while
@@ -510,8 +520,10 @@ it after the release. A request that the core side has already performed when
 ``rst_n`` falls completes with the data of that access. While ``reg_rst_n`` is
 low the port takes no request, and a handshake in flight is abandoned. A write
 in flight is either done once or not at all, and a read is not acknowledged.
-The core side takes ``reg_rst_n`` through a synchronizer on both edges, so the
-crossing flops on the core side change only at a ``clk`` edge.
+The requester lowers ``reg_req`` while ``reg_rst_n`` is low, and a request
+raised after the release is a new access. The core side takes ``reg_rst_n``
+through a synchronizer on both edges, so the crossing flops on the core side
+change only at a ``clk`` edge.
 
 After the release of either reset the first access is taken normally, and the
 ingress takes its first beat once ``in_ready`` rises.
@@ -531,9 +543,9 @@ power manager.
    the slice resets are asserted and ``pwr_off_ack`` rises. The slice rail may
    then be switched off.
 2. ``pwr_off_req`` falls once the rail is good again. The slice resets are
-   held for 16 cycles, the clamps release, and every slice clears its slots
-   (about 70 cycles). Fragments go to the slices again once every slice
-   reports ready, and then ``pwr_off_ack`` falls.
+   held for 16 cycles, the clamps release, and every slice clears its slots.
+   Fragments go to the slices again once every slice reports ready, and then
+   ``pwr_off_ack`` falls, at most 110 cycles after ``pwr_off_req`` fell.
 
 A sequence once started runs to its end, and ``pwr_off_req`` is read again
 only in the on and off states. So a request that falls during a drain leads

@@ -160,7 +160,8 @@ least 256 cycles apart, a stale slot has a whole tick period to be expired
 before its stamp could wrap.
 
 Under buffer pressure the sweep expires valid slots in order of age, in passes
-with a falling age threshold. During the power-down drain it expires every
+with an age threshold that falls after each pass and rises with the ages at
+each tick. During the power-down drain it expires every
 valid slot whatever its age.
 
 Buffer arbitration
