@@ -1,8 +1,9 @@
 // Timer sweep of one bank. A pointer walks the slots one per cycle and stops on a
 // slot that must expire, offering it to the bank until the bank takes it or the slot
 // no longer qualifies. Under buffer pressure the age threshold steps down after each
-// full pass, so the oldest slots go first. The threshold is an age, so it rises with
-// every age at the edge at which the epoch advances.
+// full pass, counted from where the pointer stood when pressure began, so the oldest
+// slots go first. The threshold is an age, so it rises with every age at the edge at
+// which the epoch advances.
 module fre_sweep (
   input  wire         clk,
   input  wire         rst_n,
@@ -26,6 +27,7 @@ module fre_sweep (
 
   reg [5:0] pointer;
   reg [2:0] level;
+  reg [5:0] pass_end;
 
   // Slot under the pointer
   wire valid = slot_valid[pointer];
@@ -54,13 +56,17 @@ module fre_sweep (
     if (!rst_n) begin
       pointer <= 6'd0;
       level <= 3'd7;
+      pass_end <= 6'd63;
     end else begin
       if (advance) begin
         pointer <= pointer + 6'd1;
       end
+      // Passes count from where the pointer stood when pressure began, so that the
+      // first pass at 7 sees every slot too
       if (!pressure) begin
         level <= 3'd7;
-      end else if (advance && pointer == 6'd63 && level_aged != 3'd0) begin
+        pass_end <= pointer;
+      end else if (advance && pointer == pass_end && level_aged != 3'd0) begin
         level <= level_aged - 3'd1;
       end else begin
         level <= level_aged;

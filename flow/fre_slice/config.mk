@@ -84,6 +84,10 @@ export HOLD_SLACK_MARGIN = 15
 # Sign-off's extracted setup came out 47 ps below the flow's estimate at
 # global routing on the first routed slice, so repair aims that much higher.
 export SETUP_SLACK_MARGIN = 50
+# Timing repair ran after slew repair, and its gate clones loaded an already
+# wide buffer tree (a BUFx10 with 66 loads in the bank) until four pins came
+# out over 320 ps after routing, so repair keeps to sizing and buffering.
+export SKIP_GATE_CLONING = 1
 
 # route
 export SKIP_REPORT_METRICS = 1
