@@ -39,9 +39,11 @@ fre_top_RTL  := $(FRE_TOP_SOURCES) $(FRE_ROOT)/rtl/fre_config.vh
 FRE_FLOORPLAN_SCRIPTS := scan_swap.tcl rc.tcl
 FRE_PLACE_SCRIPTS := rc.tcl supplies.tcl place_report.tcl scan_stitch.tcl
 FRE_CTS_SCRIPTS := rc.tcl cts_pre.tcl cts_post.tcl
+FRE_ROUTE_SCRIPTS := rc.tcl supplies.tcl
 # Scripts of one level only
 fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl iso_nets.tcl
 fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
+fre_slice_ROUTE_SCRIPTS := grt_slews.tcl
 # The database that the top's finish step reads: the ECO's (see below)
 fre_top_ROUTED := 5_4_eco.odb
 
@@ -104,7 +106,7 @@ $(2)-cts: $$($(2)_RESULTS)/4_cts.odb
 
 # route
 $(FRE_STAMPS)/$(1).route: $$($(2)_RESULTS)/4_cts.odb FORCE
-	$$(call fre_stamp,$(1),route,$$< $$($(2)_RESULTS)/4_cts.sdc)
+	$$(call fre_stamp,$(1),route,$$< $$($(2)_RESULTS)/4_cts.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)))
 $$($(2)_RESULTS)/5_route.odb: $(FRE_STAMPS)/$(1).route
 	$$(call fre_orfs,$(1)) do-route
 .PHONY: $(2)-route

@@ -84,14 +84,14 @@ export HOLD_SLACK_MARGIN = 15
 # Sign-off's extracted setup came out 47 ps below the flow's estimate at
 # global routing on the first routed slice, so repair aims that much higher.
 export SETUP_SLACK_MARGIN = 50
-# Timing repair ran after slew repair, and its gate clones loaded an already
-# wide buffer tree (a BUFx10 with 66 loads in the bank) until four pins came
-# out over 320 ps after routing, so repair keeps to sizing and buffering.
-export SKIP_GATE_CLONING = 1
 
 # route
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_ROUTE_TCL = $(FRE_SCRIPTS)/supplies.tcl
+# Gate clones of the timing repair at global routing loaded a BUFx10 with 66
+# loads in the bank until four pins came out over 320 ps after routing, and
+# the slice without clones missed setup by 13.7 ps, so slews are repaired
+# again after the timing repair.
+export POST_GLOBAL_ROUTE_TCL = $(FRE_SCRIPTS)/grt_slews.tcl
 
 # finish
 # The flow's own drop report, on this level's supply nets
