@@ -2550,6 +2550,154 @@ module fre_tb;
       end
       drain_by_timeout(8000, $sformatf("pressure in bank %0d", b));
     end
+    pressure_walk_phases();
+  endtask
+
+  // Core reset with a TIMEOUT write of PRESCALE 0 and TICKS 0 held through it. The write
+  // lands a fixed number of cycles after the release, so the ticks, the sweep walk and
+  // the ingress keep one phase relation from case to case. A fragment sent up to 256
+  // cycles after base is stamped in the first tick period, and each period after that
+  // starts 256 cycles later.
+  bit pressure_write_done;
+
+  task automatic pressure_phase_reset(output int unsigned base);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    pressure_write_done = 0;
+    fork
+      begin
+        reg_write_word(A_TIMEOUT, 32'h0000_0000);
+        pressure_write_done = 1;
+      end
+    join_none
+    wait (reg_req === 1'b1);
+    repeat (8) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    @(negedge clk);
+    base = cyc;
+    counters_known = 1;
+    expiries_known = exact_mode;
+    wait (pressure_write_done);
+  endtask
+
+  task automatic pressure_phase_wait(input int unsigned base, input int unsigned when, input string what);
+    if (cyc - base > when) begin
+      fail($sformatf("pressure order: %s at cycle %0d after the release, planned for %0d", what, cyc - base, when));
+    end
+    while (cyc - base < when) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // An age-7 slot must go for PRESSURE before the age-6 slots of its bank, wherever the
+  // walk stands when pressure begins. Every bank holds one older slot and one to four
+  // younger ones, and the trigger moves by one cycle per case over 64 cases. Triggers
+  // from about 1785 to 2000 cycles after base keep the older slots at age 7 until the
+  // sweep has taken them, and the 64 triggers from 1860 on sit in the middle of that.
+  task automatic pressure_walk_phases();
+    int older[0:7] = '{63, 0, 40, 1, 33, 62, 20, 48};
+    int younger_bank[0:13] = '{0, 1, 2, 3, 3, 4, 4, 4, 4, 5, 6, 6, 6, 7};
+    int younger_index[0:13] = '{0, 40, 0, 0, 2, 32, 34, 0, 63, 63, 10, 30, 50, 16};
+    int unsigned base;
+    bit [7:0] saved_mask;
+    string failed[$];
+    int state;
+    bit clamps;
+    bit ack;
+    int ready;
+    int free;
+
+    saved_mask = allow_mask;
+    allow_mask = 8'b1000_0000;
+    accept_tag = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      int unsigned punts_before;
+      int unsigned trigger;
+      bit [15:0] older_key[0:7];
+      bit older_gone[0:7];
+      int first_index[0:7];
+      int gone;
+      string line;
+
+      pressure_phase_reset(base);
+      punts_before = stat_reason[R_PRESSURE];
+      for (int b = 0; b < 8; b++) begin
+        older_key[b] = key_at(b % 4, b / 4, older[b], 1);
+        older_gone[b] = 0;
+        first_index[b] = -1;
+      end
+
+      // older slots in tick period 0, younger ones in period 1
+      pressure_phase_wait(base, 140, "older slots");
+      for (int b = 0; b < 8; b++) begin
+        push_frag(8'd0, older_key[b], 0, 32, 0, 0);
+      end
+      pressure_phase_wait(base, 396, "younger slots");
+      for (int i = 0; i < 14; i++) begin
+        push_frag(8'd0, key_at(younger_bank[i] % 4, younger_bank[i] / 4, younger_index[i], 1), 0, 32, 0, 0);
+      end
+
+      // 960 cells held, 64 free, from period 2 on
+      pressure_phase_wait(base, 530, "buffer fill");
+      for (int j = 0; j < 15; j++) begin
+        push_frag(8'd0, key_at(j % 4, (j / 4) % 2, 44 + j / 8, 1), 0, j < 14 ? 2048 : 32 * (960 - 8 - 14 - 14 * 64), 0, 0);
+      end
+      wait_sender_idle(3000);
+      read_status(state, clamps, ack, ready, free);
+      if (state != P_ON || free != 64) begin
+        fail($sformatf("pressure order: power state %0d and %0d free cells before the trigger, expected %0d and 64",
+                       state, free, P_ON));
+      end
+
+      // Eight more cells in tick period 7 leave 56 free, so every older slot must go
+      pressure_phase_wait(base, 1860 + offset, "trigger");
+      push_frag(8'd0, key_at(0, 0, 46, 1), 0, 256, 0, 0);
+      trigger = cyc;
+      if (stat_reason[R_PRESSURE] != punts_before) begin
+        failed.push_back($sformatf("pressure order, trigger offset %0d: PRESSURE punts before the trigger", offset));
+        continue;
+      end
+      gone = 0;
+      while (gone < 8 && cyc - trigger < 250) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready === 1'b1 && out_first === 1'b1 && out_punt === 1'b1 &&
+            out_reason === 3'(R_PRESSURE)) begin
+          int b;
+          b = slot_of(out_tunnel, out_frag_id) % NBANKS;
+          if (first_index[b] < 0) begin
+            first_index[b] = (int'(out_frag_id) >> (2 + BANK_BITS)) % 64;
+          end
+          if (out_frag_id == older_key[b] && !older_gone[b]) begin
+            older_gone[b] = 1;
+            gone = gone + 1;
+          end
+        end
+      end
+
+      line = "";
+      for (int b = 0; b < 8; b++) begin
+        if (first_index[b] >= 0 && first_index[b] != older[b]) begin
+          line = {line, $sformatf(", bank %0d took slot %0d before its older slot %0d", b, first_index[b], older[b])};
+        end
+        if (!older_gone[b]) begin
+          line = {line, $sformatf(", bank %0d kept its older slot %0d", b, older[b])};
+        end
+      end
+      if (line != "") begin
+        failed.push_back($sformatf("pressure order, trigger offset %0d%s", offset, line));
+      end
+    end
+
+    pressure_phase_reset(base);
+    wait_power_state(P_ON, 3000, "power-up after the last pressure order case");
+    set_timeout(0, 0, 1);
+    allow_mask = saved_mask;
+    $display("pressure order: %0d of 64 trigger offsets failed", failed.size());
+    foreach (failed[i]) begin
+      fail(failed[i]);
+    end
   endtask
 
   // power sequence
