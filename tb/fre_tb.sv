@@ -473,6 +473,10 @@ module fre_tb;
   // tags of PRESSURE punts, by bank
   int unsigned pressure_tag_count[0:NBANKS-1][0:15];
 
+  // punts out of age order, counted for a case instead of failing each one
+  bit          pressure_order_tally;
+  int unsigned pressure_order_faults;
+
   function automatic bit [63:0] item_key(bit punt, int reason, bit [7:0] tunnel, bit [15:0] frag_id, int offset, int length, bit last);
     return {10'd0, punt, 3'(reason), tunnel, frag_id, 13'(offset), 12'(length), last};
   endfunction
@@ -793,8 +797,12 @@ module fre_tb;
           if (slot_of(k[23:16], k[15:0]) % NBANKS == bank) begin
             foreach (outk[k][i]) begin
               if (outk[k][i].tag != 0 && outk[k][i].tag < q[found].tag) begin
-                fail($sformatf("PRESSURE expired a slot of group %0d while tunnel %0d frag_id %0d of the older group %0d stays in bank %0d",
-                               q[found].tag, k[23:16], k[15:0], outk[k][i].tag, bank));
+                if (pressure_order_tally) begin
+                  pressure_order_faults = pressure_order_faults + 1;
+                end else begin
+                  fail($sformatf("PRESSURE expired a slot of group %0d while tunnel %0d frag_id %0d of the older group %0d stays in bank %0d",
+                                 q[found].tag, k[23:16], k[15:0], outk[k][i].tag, bank));
+                end
               end
             end
           end
@@ -2478,6 +2486,8 @@ module fre_tb;
 
   // buffer pressure from frames that never complete
   task automatic run_pressure();
+    // the tick order and walk phase cases take about 500,000 cycles
+    watchdog_cycles = 600000;
     exact_mode = 0;
     boot(0);
     wait_power_state(P_ON, 3000, "power-up after reset");
@@ -2550,6 +2560,7 @@ module fre_tb;
       end
       drain_by_timeout(8000, $sformatf("pressure in bank %0d", b));
     end
+    pressure_tick_order();
     pressure_walk_phases();
   endtask
 
@@ -2589,6 +2600,201 @@ module fre_tb;
     while (cyc - base < when) begin
       @(negedge clk);
     end
+  endtask
+
+  function automatic int pressure_punts(int tag);
+    int n;
+    n = 0;
+    for (int b = 0; b < NBANKS; b++) begin
+      n = n + int'(pressure_tag_count[b][tag]);
+    end
+    return n;
+  endfunction
+
+  task automatic at_cycle(input int unsigned when);
+    while (cyc < when) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  // Oldest first while a tick ages every slot during the pressure passes. A sweep may count
+  // its passes from its restart at power-up or from the pressure onset, so each case powers
+  // the slices up and raises the pressure one cycle earlier than the case before, against
+  // ticks that keep their phase.
+  //
+  // We take the pressure to reach the sweeps 2 to 14 cycles after its trigger, because the
+  // first beat goes in two cycles later and a completing fragment reaches the egress within
+  // 12 cycles. The ticks run from the TIMEOUT write, which lands in the core before the write
+  // returns, at most 28 cycles after it started. So the onset leads the tick by the trigger's
+  // distance less 2 to 42 cycles. From the onset, the pass at threshold 2 (the oldest slot's
+  // age) runs 320 to 383 cycles, and first triggers 322 to 425 cycles before the tick cover
+  // each of its offsets. Counted from the restart, that pass can begin up to 63 cycles sooner,
+  // and the second trigger, 64 cycles closer to the next tick with the next two slots then
+  // the oldest, covers those offsets.
+  task automatic pressure_tick_order();
+    int unsigned tick;
+    int unsigned origin;
+    int unsigned handshake;
+    int cases;
+    int shortest;
+    int lag_min;
+    int lag_max;
+    int errors_before;
+    int counted [1:4];
+    int punted [1:4];
+    int sizes [1:4];
+    bit [15:0] oldest;
+    bit [15:0] older [0:1];
+    bit [15:0] rest [0:11];
+    bit [15:0] newest;
+    bit [15:0] oversize;
+    string failures [$];
+
+    cases = 104;
+    shortest = 322;
+    lag_min = 2;
+    lag_max = 14 + 28;
+
+    // fragments in each group: the oldest slot, the next two, twelve younger, the youngest
+    sizes = '{1, 2, 24, 1};
+    allow_mask = 8'b1000_0110;
+
+    // Ages advance every 512 cycles, the shortest tick period that holds the six passes from
+    // 7 down to 2. Expiry by age stays off.
+    reg_write_word(A_CONTROL, 32'd1);
+    origin = cyc;
+    reg_write_word(A_TIMEOUT, 32'h0000_0001);
+    tick = cyc;
+    handshake = tick - origin;
+    if (handshake > 28) begin
+      fail($sformatf("pressure tick: the TIMEOUT write took %0d cycles, so the cases may miss offsets of the pass",
+                     handshake));
+    end
+    timeout_min_age = 0;
+    set_power_request(1'b1);
+    wait_ack(1, 3000, "pressure tick drain");
+    wait_drained(5000, "pressure tick drain");
+    pressure_order_tally = 1;
+
+    for (int n = 0; n < cases; n++) begin
+      int distance;
+      bit [15:0] high;
+      bit late;
+      bit order_ok;
+      distance = shortest + n;
+      high = 16'(40 + n);
+
+      // Slots of slice 0 bank 0 lie next to each other in sweep order, the oldest in the
+      // middle. The other younger slots fill the buffer to 960 cells.
+      oldest = key_at(0, 0, 31, high);
+      older[0] = key_at(0, 0, 30, high);
+      older[1] = key_at(0, 0, 32, high);
+      rest[0] = key_at(0, 0, 29, high);
+      rest[1] = key_at(0, 0, 33, high);
+      rest[2] = key_at(0, 0, 8, high);
+      rest[3] = key_at(0, 0, 56, high);
+      for (int i = 4; i < 8; i++) begin
+        rest[i] = key_at(i % 4, 1, 31, high);
+      end
+      for (int i = 8; i < 12; i++) begin
+        rest[i] = key_at(1 + (i - 8) % 3, 0, 31 + (i - 8) / 3, high);
+      end
+      newest = key_at(2, 1, 40, high);
+      oversize = key_at(3, 1, 50, high);
+
+      // slices on one cycle earlier against the ticks than in the case before
+      while (tick < cyc + 3 * 512 + 110 + n + 8) begin
+        tick = tick + 512;
+      end
+      for (int t = 1; t <= 4; t++) begin
+        counted[t] = pressure_punts(t);
+      end
+      errors_before = errors;
+      pressure_order_faults = 0;
+      late = 0;
+      at_cycle(tick - 3 * 512 - 110 - n);
+      power_up("pressure tick power-up");
+
+      // the oldest slot three tick periods before the tick, the next two one period later,
+      // the rest opened between them and written again in the last period
+      at_cycle(tick - 3 * 512 + 16);
+      accept_tag = 1;
+      push_frag(8'd0, oldest, 0, 2048, 0, 0);
+      wait_sender_idle(2000);
+      accept_tag = 3;
+      for (int i = 0; i < 12; i++) begin
+        push_frag(8'd0, rest[i], 0, 1952, 0, 0);
+      end
+      wait_sender_idle(3000);
+      at_cycle(tick - 2 * 512 + 16);
+      accept_tag = 2;
+      push_frag(8'd0, older[0], 0, 2048, 0, 0);
+      push_frag(8'd0, older[1], 0, 2048, 0, 0);
+      wait_sender_idle(2000);
+      late = late || cyc + 16 > tick - 512;
+      at_cycle(tick - 512 + 16);
+      accept_tag = 3;
+      for (int i = 0; i < 12; i++) begin
+        push_frag(8'd0, rest[i], 244, 96, 0, 0);
+      end
+      wait_sender_idle(2000);
+
+      // first pressure: a fragment of 4095 bytes needs 128 cells with 64 free
+      late = late || cyc >= tick - distance;
+      accept_tag = 0;
+      at_cycle(tick - distance);
+      push_frag(8'd0, oversize, 0, 4095, 0, 0);
+      wait_sender_idle(3000);
+
+      // second pressure before the next tick, with the next two slots now the oldest
+      accept_tag = 4;
+      push_frag(8'd0, newest, 0, 2048, 0, 0);
+      wait_sender_idle(2000);
+      late = late || cyc >= tick + 512 + 64 - distance;
+      accept_tag = 0;
+      at_cycle(tick + 512 + 64 - distance);
+      push_frag(8'd0, oversize, 0, 4095, 0, 0);
+      wait_sender_idle(3000);
+
+      // Both pressures must have expired a slot. A younger group may go only once every
+      // slot of each older group has gone, and the scoreboard counts the punts out of order.
+      set_power_request(1'b1);
+      wait_ack(1, 3000, "pressure tick drain");
+      wait_drained(5000, "pressure tick drain");
+      for (int t = 1; t <= 4; t++) begin
+        punted[t] = pressure_punts(t) - counted[t];
+      end
+      order_ok = !late && punted[1] == 1 && punted[2] >= 1 && pressure_order_faults == 0 &&
+                 errors == errors_before;
+      for (int t = 2; t <= 4; t++) begin
+        for (int o = 1; o < t; o++) begin
+          if (punted[t] > 0 && punted[o] != sizes[o]) begin
+            order_ok = 0;
+          end
+        end
+      end
+      $display("pressure tick: case %0d, pressure raised %0d and %0d cycles before a tick, tick at offset %0d to %0d of the age-2 pass counted from the first onset",
+               n, distance, distance - 64, distance - lag_max - 320, distance - lag_min - 320);
+      if (!order_ok) begin
+        string timing;
+        timing = "";
+        if (late) begin
+          timing = ", and the fragments were not in on time";
+        end
+        failures.push_back($sformatf("pressure tick: case %0d (pressure %0d and %0d cycles before the tick at cycle %0d) fails, PRESSURE punted %0d of 1 fragment of the oldest slot, %0d of 2 of the next two, %0d of 24 of the 12 younger and %0d of 1 of the youngest, %0d punts out of order%s",
+                                     n, distance, distance - 64, tick, punted[1], punted[2], punted[3], punted[4],
+                                     pressure_order_faults, timing));
+      end
+    end
+    pressure_order_tally = 0;
+    power_up("pressure tick power-up");
+    $display("pressure tick: %0d of %0d cases fail, TIMEOUT handshake %0d cycles", failures.size(), cases, handshake);
+    foreach (failures[i]) begin
+      fail(failures[i]);
+    end
+    timeout_min_age = 0;
+    accept_tag = 0;
   endtask
 
   // An age-7 slot must go for PRESSURE before the age-6 slots of its bank, wherever the
@@ -3710,6 +3916,8 @@ module fre_tb;
     case_draining = 0;
     case_count = 0;
     accept_tag = 0;
+    pressure_order_tally = 0;
+    pressure_order_faults = 0;
     counters_known = 0;
     expiries_known = 0;
     for (int r = 0; r < 8; r++) begin
