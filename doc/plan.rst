@@ -160,9 +160,12 @@ least 256 cycles apart, a stale slot has a whole tick period to be expired
 before its stamp could wrap.
 
 Under buffer pressure the sweep expires valid slots in order of age, in passes
-with an age threshold that falls after each pass and rises with the ages at
-each tick. During the power-down drain it expires every
-valid slot whatever its age.
+with an age threshold that starts at 7, falls by one after each pass and rises
+with the ages at each tick. A pass covers all 64 slots of the bank, counted
+from where the pointer stood when pressure began, so every bank steps its
+threshold on the same cycle unless its pointer has waited on a nomination.
+During the power-down drain the sweep expires every valid slot whatever its
+age.
 
 Buffer arbitration
 ~~~~~~~~~~~~~~~~~~
