@@ -10,6 +10,7 @@ module fre_bank_stamp_check (
   input wire         clear,
   input wire [5:0]   clear_slot,
   input wire [2:0]   epoch,
+  input wire         epoch_step,
   input wire         frag_valid,
   input wire [5:0]   frag_slot,
   input wire [23:0]  issue_key,
@@ -75,6 +76,7 @@ module fre_bank_stamp_check (
     .slot_valid      (slot_valid),
     .slot_stamp      (slot_stamp),
     .epoch           (epoch),
+    .epoch_step      (epoch_step),
     .timeout_ticks   (timeout_ticks),
     .pressure        (pressure),
     .expire_all      (expire_all),
@@ -112,6 +114,7 @@ module fre_bank_stamp_check (
     .slot_valid      (slot_valid),
     .slot_stamp      (mutant_stamp),
     .epoch           (epoch),
+    .epoch_step      (epoch_step),
     .timeout_ticks   (timeout_ticks),
     .pressure        (pressure),
     .expire_all      (expire_all),
@@ -156,6 +159,7 @@ module fre_bank_stamp_check (
       assert (((mutant_stamp ^ slot_stamp) & valid_bits) == 192'd0);
       assert (u_mutant_sweep.pointer == u_sweep.pointer);
       assert (u_mutant_sweep.level == u_sweep.level);
+      assert (u_mutant_sweep.pass_end == u_sweep.pass_end);
       assert (mutant_nominate == nominate);
       if (nominate) begin
         assert (mutant_slot == nominate_slot && mutant_reason == nominate_reason);
