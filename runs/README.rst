@@ -647,6 +647,65 @@ is an estimate.
      -
      - slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks):
        release 1.1
+   * - ``order-probe-1``
+     - c12d505
+     - both (RTL)
+     - pressure order probed in a scratch copy of the testbench, outside
+       the project
+     -
+     -
+     -
+     -
+     -
+     - a younger slot went before an older one across banks whose sweep
+       pointers had drifted (170 of 448 arranged cases), and for a slot of
+       age 7 behind the pointer when pressure began (23 of 150 random)
+   * - ``slice-final-4``
+     - c12d505
+     - fre_slice
+     - GDS; sign-off without the bench's new cases
+     - met (timing repair +48.5 at global routing)
+     -
+     - met
+     - 0
+     - 0
+     - slews over 0.32 ns on 4 to 15 pins, behind two gate clones;
+       not kept
+   * - ``slice-final-5``
+     - 99fa6f2
+     - fre_slice
+     - GDS; slack and electrical checks of sign-off
+     - -13.7 (sign-off, SS), 17 endpoints
+     -
+     - met
+     - 0
+     - 0
+     - no gate clones: slews met, setup missed; not kept
+   * - ``order-probe-2``
+     - 99fa6f2
+     - both (RTL)
+     - the probe again, and pointers held during pressure
+     -
+     -
+     -
+     -
+     -
+     - 0 breaks in the first probe's 1,375 cases; breaks with a record
+       register held 512 cycles or more (235 of 770), many small older
+       slots in one bank (44 of 480), and a pointer held in the last cycle
+       before pressure (15 of 704)
+   * - ``closure-7``
+     - 94627d9 (layout), 9a30b77 (checks)
+     - fre_slice; fre_top stopped
+     - slice: GDS, SIGNOFF PASS (28 checks), target check, ATPG and
+       pattern check; top: ECO stopped with 201 routing violations
+     - +9.3 slice (sign-off, SS)
+     - 0
+     - +9.7 slice (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - slice test coverage 97.17% (96.46% collapsed), 2,977 patterns;
+       top not signed off
 
 Records
 -------
@@ -688,6 +747,9 @@ Records
   run on its build, and what limits the top's setup margin
 - Closure run 6: release 1.1 from a clean checkout, the 18 steps with the
   test steps among them, and the release run on its build
+- Closure run 7: the slice laid out and signed off after the sweep's
+  pressure-order mend, its two trials, and the top's ECO that stopped on
+  routing violations
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current
@@ -695,7 +757,8 @@ Records
 ``make pictures`` draws ``img/fre_slice_final.png`` and
 ``img/fre_top_final.png`` from the routed databases
 (``flow/scripts/picture.py``), and ``make ir125`` draws the ``ir125_``
-maps. The committed ones come from ``closure-5`` (the layout pictures are
+maps. ``img/fre_slice_final.png`` comes from ``closure-7``'s slice. The
+other committed ones come from ``closure-5`` (the layout pictures are
 the same files as from ``closure-3``, and ``make pictures`` and
 ``make ir125`` on the build of ``closure-6`` drew the same files again). ``fre_slice_place.png`` and
 ``fre_top_place.png`` came from the placed databases of ``slice-place-1``

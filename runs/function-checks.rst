@@ -329,3 +329,83 @@ apart.
 
 The bench still passes at both levels (``make bench``, 16 of 16 and 15 of 15
 items, ``FIGURE ingress_gbps 230.42`` and ``FIGURE latency_cycles 11``).
+
+
+Pressure order
+--------------
+
+A report against the release 1.1 RTL showed pressure expiry keeping the
+oldest slot and taking younger ones when a tick falls inside the sweep's
+pass whose threshold equals the oldest slot's age: every age rises by one,
+the younger slots meet the threshold, and once their cells count as
+returning the pressure ends. The sweep now raises its threshold with the
+ages at each tick (c12d505). A probe outside the bench (run
+``order-probe-1``) then found a second way inside one bank: the first pass
+at threshold 7 covered only the slots ahead of the pointer, so a slot of
+age 7 behind it could stay while a slot of age 6 went. Passes now count
+from where the pointer stood when pressure began (99fa6f2). Two cases in
+the pressure run hold both, written from the Expiry section of the
+interface specification.
+
+``pressure_tick_order`` stores a slot one tick before a pair beside it in
+its bank and the pair one tick before ten younger slots that fill the
+buffer to 960 cells, with ``PRESCALE`` 1. Across 104 cases the sweep's
+restart (``pwr_off_req``) and the pressure trigger both move one cycle per
+case, so that the tick falls at each of the 64 offsets of the pass at the
+oldest slot's age, whether passes count from the restart or from the onset
+of pressure, for a lag of 2 to 42 cycles between trigger and tick. Each case
+prints the distances and the range of offsets that they give.
+``pressure_walk_phases`` resets the core with the ``TIMEOUT`` write held
+through the reset, stores one slot of age 7 and one to four of age 6 in
+every bank, fills the buffer to 64 free cells and triggers pressure one
+cycle later in each of 64 cases. Both require the oldest slot of each bank
+to go first and to go at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``pressure_tick_order``
+     - ``pressure_walk_phases``
+   * - e1c9337 (release 1.1)
+     - 81 of 104 cases fail
+     - not run on its own
+   * - c12d505 (threshold follows the tick)
+     - passes
+     - 62 of 64 cases fail
+   * - 99fa6f2 and later
+     - passes
+     - passes
+
+The report's own sequence (``PRESCALE`` 3, the large fragment at 29 times
+from 668 to 780 cycles after the second tick) is not in the bench: a first
+version ran 8 of the 29 times (4 failed on e1c9337) but cost about 89,000
+cycles, and the 104 cases cover every offset that it samples. The pressure
+run now takes about 537,000 cycles (watchdog 600,000) and the twelve runs
+about 10 s of wall time together; the slice's gate-level runs on the
+netlists of ``closure-7`` passed in 460 s on four threads.
+
+A second probe on 99fa6f2 (run ``order-probe-2``) found no order break in
+the first probe's 1,375 cases, but found two that remain: a bank whose
+pointer waits during pressure (record register held full by the egress, or
+many small older slots taken two cycles apart) falls behind the other
+banks, which then step down and take a younger slot elsewhere; and a
+pointer that waits in the last cycle before pressure sets the bank's pass
+end one slot short, so that bank runs one level low. Neither has a case in
+the bench, since both fail on the present RTL. The README lists both.
+
+The slice's mutants in ``closure-7``'s sign-off: 28 of 30 over all modules
+(survivors 8, ``bank_busy[1]``, and 18, ``record_full`` at 1, as before) and
+18 of 20 in control logic. The control draw changed with the sweep's text:
+the pressure threshold's start (survivor 94 before) is no longer drawn, the
+stamp ``clear`` at 0 (proved equivalent by ``make verif``) is number 108,
+and number 92 is new, ``slice_ready`` stuck at 1 in ``offer_valid``. That
+term matters only in the cycle after a slice reset, before the clearing
+sweep starts, and the top dispatches to a slice only after every slice
+reports ready, so no descriptor can reach the slice then. This reason comes
+from reading the RTL; it was not proved and has no test. The reason given
+above for survivor 94 was wrong: the first, partial pass could break the
+order of an age-7 slot, as ``order-probe-1`` showed.
+
+Coverage of the slice in that run: lines 100% (218 of 218), branches
+99.23% (129 of 130, the ``TICKS`` of 7 arm).

@@ -1,19 +1,19 @@
 name,figure,value
 fre_slice,bench_ingress_gbps,230.42
 fre_slice,bench_latency_cycles,11
-fre_slice,cell_area_um2,2825.06
+fre_slice,cell_area_um2,2878.81
 fre_slice,core_area_um2,18198.9
 fre_slice,die_area_um2,18821.5
 fre_slice,excepted_endpoints,6
 fre_slice,exceptions,8
-fre_slice,hold_slack_ns,0.013384
+fre_slice,hold_slack_ns,0.009718
 fre_slice,max_delays_ns,1.111
 fre_slice,period_ns,1.111
-fre_slice,power_mw,19.1963
-fre_slice,setup_slack_ns,0.022573
-fre_slice,synth_cells,18822
-fre_slice,timed_endpoints,20056
-fre_slice,wire_length_um,274693
+fre_slice,power_mw,19.375
+fre_slice,setup_slack_ns,0.009274
+fre_slice,synth_cells,18958
+fre_slice,timed_endpoints,20128
+fre_slice,wire_length_um,275275
 fre_top,bench_ingress_gbps,230.42
 fre_top,bench_latency_cycles,11
 fre_top,cell_area_um2,5500.58
