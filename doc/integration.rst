@@ -14,7 +14,10 @@ with the release bars, on the build of run ``closure-6``, a whole
 views it repeats, it adds the capture mode, the stuck-at patterns of both
 final netlists and their coverage reports to the hand-off. Each level's
 hand-off folder carries its own sign-off summary with the verdict, the open
-items and the main figures.
+items and the main figures. Its timer sweep can break the pressure order of
+the interface specification (section Expiry) when a tick falls inside a
+pressure pass; the present RTL mends that, and a release with the mend
+waits for the top level's new layout and sign-off (README, Status).
 
 Hand-off views
 --------------

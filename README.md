@@ -16,7 +16,38 @@ registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-Release 1.1 is cut from run `closure-6`, `make signoff` from a clean
+The slice's timer sweep changed after release 1.1, for the pressure order
+of the interface specification (see RTL freeze). At the present commit the
+slice partition is laid out again and signed off: in run `closure-7` the
+slice (`fre_slice`) gives SIGNOFF PASS with 28 checks, and its target
+check, its stuck-at ATPG and its pattern check pass. The top level is not
+yet signed off on the new slice: its ECO, which met setup and hold in its
+own estimate, stopped with 201 routing violations on M1 and M2 next to
+clock nets (record of `closure-7`), so neither the top's sign-off run, nor
+the checks on its final netlist, nor a whole `make signoff` ran at the
+present commit. That is open. `signoff/pending` is empty. The slice of `closure-7` was
+laid out on a fresh clone at 94627d9, and its sign-off run and checks ran
+on a clone at 9a30b77; the commits between change only the testbench and
+documents, and the later ones the stamp proof's harness and documents.
+
+| slice figure at the present commit | specification | measured in `closure-7` | state |
+|---|---|---|---|
+| setup at SS, hold at FF | 1111 ps, 30 ps uncertainty, 5% derate | +9.3 ps, +9.7 ps (sign-off, every mode) | met |
+| slews | 320 ps | 0 pins over, worst 0.29 ns at SS | met |
+| cells | 44,000 synthesized at most | 18,958 synthesized, 22,121 placed | met |
+| SLVT share | at most 35% of cells | 20.3% (target check) | met |
+| stuck-at test coverage | at least 95% | 97.17% of listed faults, 96.46% collapsed; 2,977 patterns and 4 chain tests, 20.93 ms | met (estimate) |
+| pattern check | 64 patterns through the chains | 0 of 198,156 bits differ (Icarus) | met |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 and 18; lines 100%, branches 99.2% | met |
+| power at TT on the workload | none stated | 19.4 mW | estimate |
+
+The top's RTL checks ran at the present commit in the landing checks on a
+clean clone at 3ab5450: mutants 28 of 30 and 20 of 20, lines 99.8% and
+branches 99.6%.
+
+Release 1.1, the last build with both levels signed off, carries the two
+pressure-order faults that the sweep's changes mend. It is cut from run
+`closure-6`, `make signoff` from a clean
 checkout (an empty build folder) at commit 5880bd2, which took 3 h 58 min.
 It adds test sign-off to release 1.0. Both levels give SIGNOFF PASS, the
 slice partition (`fre_slice`) with 28 checks and the top level (`fre_top`)
@@ -35,7 +66,7 @@ The layouts of `closure-6` repeat those of `closure-5` (release 1.0, a
 clean run at e0b1da6), `closure-4` and `closure-3`, with the same figures,
 and its ATPG wrote the same pattern files as `dft-1`.
 
-The figures below come from `closure-6` at commit 5880bd2, except the bad
+The figures below are release 1.1's. They come from `closure-6` at commit 5880bd2, except the bad
 inputs of the pattern check, which ran in `dft-1` (c054575) on the build of
 `closure-5`. The run table in `runs/` gives each run's commit. Figures that
 cross an SRAM rest on the fakeram typical-only views and are estimates, and
@@ -75,7 +106,16 @@ whose SRAM behaviour comes from the kit's fakeram behavioural model.
 
 ### Open items
 
-Nothing is open at sign-off. These stay listed:
+- The top level at the present commit: a new layout on the new slice (its
+  ECO's incremental route ended with 201 violations), its sign-off run, the checks on
+  its final netlist (target check, scan shift, four-state reset, flat
+  timing, power cycle, SRAM power, drop at 1.25 times, ATPG, pattern check),
+  the hand-off and one whole `make signoff` from a clean checkout. Until
+  then no release carries the sweep's mend.
+- The two pressure-order breaks listed under known weaknesses that remain
+  after the mend.
+
+These stay listed from release 1.1:
 
 - The top's setup margin is 3.0 ps, from the `out_ready` port to the
   egress holding registers, after the ECO. `closure-1` had +25.0 ps there
@@ -102,6 +142,29 @@ Nothing is open at sign-off. These stay listed:
 - Pressure expiry is oldest first only among slots written within the last
   8 ticks, since ages are kept modulo 8. The interface specification says
   so.
+- Pressure expiry can still break the specification's order across banks
+  when a bank's sweep pointer waits during pressure. Each of the eight
+  banks steps its own threshold after its own pass, and all start together
+  when pressure begins, but a bank whose nomination waits (its record
+  register held full while `out_ready` is low, or a run of many qualifying
+  slots, each taken two cycles apart) falls behind, so the other banks can
+  step down and expire a slot one tick younger before it reaches its older
+  slot. A probe outside the testbench on the present RTL (run
+  `order-probe-2`) found this in 235 of 770 arranged cases with the record
+  register held for 512 cycles or more, and in 44 of 480 with 24 or more
+  small older slots in one bank. A threshold shared by all banks of all
+  four slices would mend it, and needs signals between the slices and the
+  top. Not mended.
+- The sweep records where its pass ends as the pointer stands in the last
+  cycle before pressure, even when the pointer waits in that cycle on a
+  timed-out slot. The bank's first pass at threshold 7 then ends after one
+  slot, so it runs one level below the other banks, and a slot one tick
+  younger in it can go before an older slot in another bank
+  (`order-probe-2`: 15 of 704 arranged cases, each with pressure beginning
+  in exactly such a cycle). Taking the pointer's next value
+  (`pass_end <= advance ? pointer : pointer - 1`) removed every such case in
+  a scratch copy of the RTL, but the change needs a new layout of both
+  levels and was not made.
 - A stale slot waits to expire while egress backpressure keeps its bank's
   record register full, and once the register frees it can take up to 8
   more ticks.
@@ -113,10 +176,11 @@ Nothing is open at sign-off. These stay listed:
   0 (`slice_idle` rises one cycle early inside a drain, which no port
   shows) and `record_full` stuck at 1 in the second arbitration step (it
   changes the completion fields only while `cpl_valid` is low) survive.
-  Among the slice's control mutants, the first pressure level (it changes
-  only the first, partial pressure pass, which no rule tells apart)
-  survives, and the stamp write's `clear` is proved equivalent. The
-  testbench record gives each reason.
+  Among the slice's control mutants at the present commit, `slice_ready`
+  stuck at 1 in the offer to the banks survives (it acts only in the cycle
+  after a slice reset, before any descriptor can arrive; a reason from
+  reading the RTL, not proved), and the stamp write's `clear` is proved
+  equivalent. The testbench record gives each reason.
 - The static drop at 1.25 times the workload is scaled through the rails'
   voltage in a separate sign-off configuration, at TT only; the top draws
   each slice's current at the middle of its supply pins.
@@ -154,7 +218,8 @@ Nothing is open at sign-off. These stay listed:
 
 ## Release 1.1
 
-Release 1.1 is commit 5880bd2 with the build of `closure-6`.
+Release 1.1 is commit 5880bd2 with the build of `closure-6`. Its timer
+sweep has the two pressure-order faults that c12d505 and 99fa6f2 mend.
 `signoff run --release` on it (run `release-4`) gives:
 
     SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -219,10 +284,15 @@ estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit a59397d. Its last three changes came from
+The RTL was frozen at commit a59397d after three changes that came from
 reports of the first full pass (the SRAM read and the egress registers no
 longer wait on `out_ready` in front of a clock gate, and the egress beat is
-cleared by reset), and each commit names the report line. Any later RTL
+cleared by reset). Since then only the slice's timer sweep has changed, for
+the pressure order of the interface specification (section Expiry):
+c12d505 raises the pressure threshold with the ages at each tick, and
+99fa6f2 counts each pressure pass from where the sweep's pointer stood when
+pressure began, so that the first pass sees every slot. Each change has a
+testbench case in the pressure run that fails without it. Any later RTL
 change needs a reason from a report, a review or a failing test.
 
 The outlines that the slices' 52% utilization gives, for the limits:
