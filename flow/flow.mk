@@ -142,14 +142,16 @@ $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl 
 
 # ECO on the routed top: Vt swaps, split nets, sizing and hold buffers, routed
 # in place, from the routed and filled database (5_3_fillcell.odb, which the
-# ECO leaves as it is). Extraction runs in sessions of its own, because it
-# drops the router's patches from the database in memory. The thread count is
-# pinned, so that a rebuild routes the same way. Its result replaces
+# ECO leaves as it is). The incremental route runs in sessions of its own, a
+# new one after each stop on a pin without an access point (eco_route.tcl).
+# Extraction runs in sessions of its own, because it drops the router's
+# patches from the database in memory. The thread count is pinned, so that a
+# rebuild routes the same way. Its result replaces
 # 5_route.odb, which the finish step reads, and is extracted and timed again.
 FRE_ECO_CORES := 4
 # Hold under this slack (ps) at either corner gets a hold buffer.
 FRE_ECO_HOLD_TARGET := 12
-FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
+FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_route.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
 fre_eco = $(call fre_orfs,fre_top) run NUM_CORES=$(FRE_ECO_CORES) FRE_ECO_HOLD_TARGET=$(FRE_ECO_HOLD_TARGET)
 $(top_RESULTS)/5_3_fillcell.odb: $(top_RESULTS)/5_route.odb
 $(FRE_STAMPS)/fre_top.eco: $(top_RESULTS)/5_3_fillcell.odb FORCE
@@ -160,7 +162,14 @@ $(top_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/fre_top.eco
 	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef
 	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef FRE_ECO_OUTPUT=5_4_eco.odb
+		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef FRE_ECO_EDIT=5_4_eco_edit.odb
+	for attempt in 1 2 3 4 5; do \
+		rm -f $(FRE_BUILD)/fre_top/objects/eco_retry; \
+		$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+			FRE_ECO_EDIT=5_4_eco_edit.odb FRE_ECO_RETRY=eco_retry FRE_ECO_OUTPUT=5_4_eco.odb && break; \
+		test -f $(FRE_BUILD)/fre_top/objects/eco_retry || exit 1; \
+		test $$attempt -lt 5 || { echo "eco: the route stopped on DRT-1231 five times"; exit 1; }; \
+	done
 	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_extract \
 		FRE_ECO_INPUT=5_4_eco.odb FRE_ECO_SPEF=5_4_eco.spef
 	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \

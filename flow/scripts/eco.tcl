@@ -1,4 +1,4 @@
-# ECO on the routed top, routed in place
+# ECO on the routed top: the edits, which eco_route.tcl routes in place
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FRE_ECO_INPUT) 5_route.sdc
@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 
 set setup_margin $::env(FRE_ECO_SETUP_MARGIN)
 set hold_margin $::env(FRE_ECO_HOLD_TARGET)
-set output $::env(RESULTS_DIR)/$::env(FRE_ECO_OUTPUT)
 
 # Extracted parasitics
 # They come from eco_extract.tcl, in a session of its own. This session never
@@ -244,62 +243,8 @@ puts "eco: $swapped cells to SLVT, $added cells added, $resized resized, $remove
 
 global_route -end_incremental
 
-# Incremental detailed route
-# The router keeps every net that still has its wire and routes the others
-# from their guides. Where it stops on a pin without an access point
-# (DRT-1231), on a net that the edits did not touch, that net loses its wire
-# as well and the router runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-set route_log $::env(OBJECTS_DIR)/eco_route.log
-proc route_eco {} {
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        file delete $::route_log
-        if {![catch {tee -file $::route_log [concat detailed_route $::route_args]} message]} {
-            return
-        }
-        set file [open $::route_log]
-        set text [read $file]
-        close $file
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-            error $message
-        }
-        set iterm [$::block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error "eco: no routed net on $pin_name after DRT-1231"
-        }
-        puts "eco: DRT-1231 on $pin_name, net [[$iterm getNet] getName] loses its wire"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-    error "eco: detailed route stopped on DRT-1231 five times"
-}
-route_eco
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    route_eco
-    incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    utl::error FLW 920 "eco: nets left unrouted"
-}
-
-# The router's own count of violations must be zero.
-set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "eco: $violations routing violations"
-if {$violations != 0} {
-    utl::error FLW 924 "eco: $violations routing violations after the incremental route"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $output
-puts "eco: $output written"
+# The edits are written with their guides, and the incremental route runs in
+# sessions of its own (eco_route.tcl): a router stopped by an error keeps its
+# half-routed state in the session, and a second route there starts from it.
+orfs_write_db $::env(RESULTS_DIR)/$::env(FRE_ECO_EDIT)
+puts "eco: $::env(FRE_ECO_EDIT) written"
