@@ -162,8 +162,9 @@ before its stamp could wrap.
 Under buffer pressure the sweep expires valid slots in order of age, in passes
 with an age threshold that starts at 7, falls by one after each pass and rises
 with the ages at each tick. A pass covers all 64 slots of the bank, counted
-from where the pointer stood when pressure began, so every bank steps its
-threshold on the same cycle unless its pointer has waited on a nomination.
+from the slot under the pointer in the first cycle of pressure, so every bank
+steps its threshold on the same cycle unless its pointer has waited on a
+nomination.
 During the power-down drain the sweep expires every valid slot whatever its
 age.
 

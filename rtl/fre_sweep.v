@@ -61,11 +61,12 @@ module fre_sweep (
       if (advance) begin
         pointer <= pointer + 6'd1;
       end
-      // Passes count from where the pointer stood when pressure began, so that the
-      // first pass at 7 sees every slot too
+      // Passes count from where the pointer stands when pressure begins, so that the
+      // first pass at 7 sees every slot too: a pass ends on the slot before the one
+      // that the pointer shows in the first cycle of pressure
       if (!pressure) begin
         level <= 3'd7;
-        pass_end <= pointer;
+        pass_end <= advance ? pointer : pointer - 6'd1;
       end else if (advance && pointer == pass_end && level_aged != 3'd0) begin
         level <= level_aged - 3'd1;
       end else begin
