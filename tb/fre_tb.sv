@@ -2486,8 +2486,8 @@ module fre_tb;
 
   // buffer pressure from frames that never complete
   task automatic run_pressure();
-    // the tick order and walk phase cases take about 500,000 cycles
-    watchdog_cycles = 600000;
+    // the tick order, walk phase and stalled expiry cases take about 570,000 cycles
+    watchdog_cycles = 640000;
     exact_mode = 0;
     boot(0);
     wait_power_state(P_ON, 3000, "power-up after reset");
@@ -2562,23 +2562,24 @@ module fre_tb;
     end
     pressure_tick_order();
     pressure_walk_phases();
+    pressure_stalled_expiry();
   endtask
 
-  // Core reset with a TIMEOUT write of PRESCALE 0 and TICKS 0 held through it. The write
-  // lands a fixed number of cycles after the release, so the ticks, the sweep walk and
-  // the ingress keep one phase relation from case to case. A fragment sent up to 256
-  // cycles after base is stamped in the first tick period, and each period after that
-  // starts 256 cycles later.
+  // Core reset with a TIMEOUT write held through it, of PRESCALE 0 and TICKS 0 unless
+  // another word is given. The write lands a fixed number of cycles after the release, so
+  // the ticks, the sweep walk and the ingress keep one phase relation from case to case.
+  // With PRESCALE 0, a fragment sent up to 256 cycles after base is stamped in the first
+  // tick period, and each period after that starts 256 cycles later.
   bit pressure_write_done;
 
-  task automatic pressure_phase_reset(output int unsigned base);
+  task automatic pressure_phase_reset(output int unsigned base, input bit [31:0] timeout_word = 32'h0000_0000);
     @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 1'b0;
     pressure_write_done = 0;
     fork
       begin
-        reg_write_word(A_TIMEOUT, 32'h0000_0000);
+        reg_write_word(A_TIMEOUT, timeout_word);
         pressure_write_done = 1;
       end
     join_none
@@ -2903,6 +2904,162 @@ module fre_tb;
     $display("pressure order: %0d of 64 trigger offsets failed", failed.size());
     foreach (failed[i]) begin
       fail(failed[i]);
+    end
+  endtask
+
+  // Oldest first when pressure begins while an expiry waits at a stalled egress. Two slots
+  // of every bank are one tick older than the rest and time out with tick 7 (TICKS 6). Before
+  // that tick the egress stops and completed frames fill it, the record queues and every
+  // bank's record register, so the sweep of each bank waits on the first older slot that it
+  // reaches. Pressure begins during that wait, and then the egress runs again. The other
+  // older slot must leave, and no younger slot of its bank may go for PRESSURE before it.
+  // Each round turns the slots of every bank to another place against the sweep, so that
+  // the 64 cases put the older slots at every slot index.
+  task automatic pressure_stalled_expiry();
+    int younger[0:5] = '{1, 16, 31, 33, 48, 63};
+    int unsigned base;
+    bit [7:0] saved_mask;
+    string failed[$];
+    int state;
+    bit clamps;
+    bit ack;
+    int ready;
+    int free;
+
+    saved_mask = allow_mask;
+    allow_mask = 8'b1100_0000;
+    accept_tag = 0;
+    for (int round = 0; round < 8; round++) begin
+      int turn[0:7];
+      int first_out[0:7];
+      int early_index[0:7];
+      int early_older[0:7];
+      bit older_gone[0:7][0:1];
+      int pressure_seen;
+      int high;
+      bit [15:0] oversize;
+
+      // ticks every 512 cycles with TICKS 6 and expiry by age on
+      pressure_phase_reset(base, 32'h0006_0001);
+      high = 2 + round;
+      oversize = key_at(0, 0, 0, 64 + round);
+      pressure_seen = 0;
+      for (int b = 0; b < 8; b++) begin
+        turn[b] = 8 * round + b;
+        first_out[b] = -1;
+        early_index[b] = -1;
+        early_older[b] = -1;
+        older_gone[b][0] = 0;
+        older_gone[b][1] = 0;
+      end
+
+      // older slots in tick period 0, younger ones in period 1
+      pressure_phase_wait(base, 140, "older slots");
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          push_frag(8'd0, key_at(b % 4, b / 4, (turn[b] + 32 * k) % 64, high), 0, 32, 0, 0);
+        end
+      end
+      pressure_phase_wait(base, 652, "younger slots");
+      for (int i = 0; i < 6; i++) begin
+        for (int b = 0; b < 8; b++) begin
+          push_frag(8'd0, key_at(b % 4, b / 4, (turn[b] + younger[i]) % 64, high), 0, 32, 0, 0);
+        end
+      end
+
+      // 896 cells held, which leaves 96 free
+      pressure_phase_wait(base, 1164, "buffer fill");
+      for (int j = 0; j < 14; j++) begin
+        push_frag(8'd0, key_at(j % 4, (j / 4) % 2, (turn[j % 8] + 8 + 32 * (j / 8)) % 64, high), 0,
+                  j < 13 ? 2048 : 1024, 0, 0);
+      end
+      wait_sender_idle(3000);
+      read_status(state, clamps, ack, ready, free);
+      if (state != P_ON || free != 96) begin
+        fail($sformatf("pressure stalled expiry: power state %0d and %0d free cells after the fill, expected %0d and 96",
+                       state, free, P_ON));
+      end
+
+      // Four completed frames for each bank while the egress is stopped, 32 more cells
+      pressure_phase_wait(base, 3200, "egress stop");
+      out_ready_force_low = 1;
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          push_frag(8'd0, key_at(b % 4, b / 4, (turn[b] + 4 + k) % 64, high), 0, 32, 1, 0);
+        end
+      end
+      wait_sender_idle(400);
+
+      // Tick 7 comes at about 3600, and every sweep stops within a pass. A fragment of
+      // 4095 bytes then takes the 64 free cells and waits for more.
+      pressure_phase_wait(base, 3720, "trigger");
+      push_frag(8'd0, oversize, 0, 4095, 0, 0);
+      pressure_phase_wait(base, 3800, "egress release");
+      if (sender_idle()) begin
+        fail($sformatf("pressure stalled expiry: round %0d, the fragment of 4095 bytes went in before the egress ran, so pressure never began",
+                       round));
+      end
+      out_ready_force_low = 0;
+
+      // The ticks count from the TIMEOUT write, which lands after base, so tick 8 comes
+      // after 4096. Order is judged up to there, since the older slots are then 8 ticks old.
+      while (cyc - base < 4160) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready === 1'b1 && out_first === 1'b1 && out_punt === 1'b1 &&
+            int'(out_frag_id) >> KEY_SHIFT == high) begin
+          int b;
+          int index;
+          int place;
+          b = slot_of(out_tunnel, out_frag_id) % NBANKS;
+          index = (int'(out_frag_id) >> (2 + BANK_BITS)) % 64;
+          place = (index - turn[b] + 64) % 64;
+          if (first_out[b] < 0) begin
+            first_out[b] = index;
+          end
+          if (out_reason === 3'(R_PRESSURE)) begin
+            pressure_seen = pressure_seen + 1;
+          end
+          if (place == 0 || place == 32) begin
+            older_gone[b][place / 32] = 1;
+          end else if (out_reason === 3'(R_PRESSURE) && early_index[b] < 0 && cyc - base < 4096 &&
+                     !(older_gone[b][0] && older_gone[b][1])) begin
+            early_index[b] = index;
+            early_older[b] = (turn[b] + (older_gone[b][0] ? 32 : 0)) % 64;
+          end
+        end
+      end
+      wait_sender_idle(2000);
+
+      for (int b = 0; b < 8; b++) begin
+        string line;
+        line = "";
+        if (early_index[b] >= 0) begin
+          line = $sformatf(", slot %0d went for PRESSURE before the older slot %0d", early_index[b], early_older[b]);
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (!older_gone[b][k]) begin
+            line = {line, $sformatf(", older slot %0d never left", (turn[b] + 32 * k) % 64)};
+          end
+        end
+        if (line != "") begin
+          failed.push_back($sformatf("case %0d, bank %0d: slot %0d went first%s", turn[b], b, first_out[b], line));
+        end
+      end
+      if (pressure_seen == 0) begin
+        fail($sformatf("pressure stalled expiry: round %0d, pressure expired no slot", round));
+      end
+    end
+
+    pressure_phase_reset(base);
+    wait_power_state(P_ON, 3000, "power-up after the last stalled expiry case");
+    set_timeout(0, 0, 1);
+    allow_mask = saved_mask;
+    $display("pressure stalled expiry: %0d of 64 cases fail", failed.size());
+    foreach (failed[i]) begin
+      $display("pressure stalled expiry: %s", failed[i]);
+    end
+    if (failed.size() > 0) begin
+      fail($sformatf("pressure stalled expiry: %0d of 64 cases fail, first %s", failed.size(), failed[0]));
     end
   endtask
 
