@@ -148,7 +148,7 @@ $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl 
 # patches from the database in memory. The thread count is pinned, so that a
 # rebuild routes the same way. Its result replaces
 # 5_route.odb, which the finish step reads, and is extracted and timed again.
-FRE_ECO_CORES := 4
+FRE_ECO_CORES := 8
 # Hold under this slack (ps) at either corner gets a hold buffer.
 FRE_ECO_HOLD_TARGET := 12
 FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_route.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
