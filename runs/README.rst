@@ -706,6 +706,31 @@ is an estimate.
      - 0 (router and sign-off)
      - slice test coverage 97.17% (96.46% collapsed), 2,977 patterns;
        top not signed off
+   * - ``eco-route-1``
+     - 1369827
+     - fre_top
+     - ``closure-7``'s top ECO again, routed in new sessions; GDS; sign-off
+       without ``--record``
+     - +26.9 (sign-off, SS)
+     -
+     - +2.0 (sign-off, FF)
+     - 0
+     - 0 (router, after a second session: 314, 148, 147, 5, 0)
+     - 29 of 30 sign-off checks pass, the record check fails against
+       release 1.1's figures; not kept (the sweep changed again)
+   * - ``closure-8``
+     - 2f054a8 (layout, ECO stage of ad23c7a), ad23c7a (checks)
+     - both
+     - GDS of both levels, SIGNOFF PASS (slice 28 checks, top 29), the
+       project's own checks
+     - +3.2 slice, +26.0 top (sign-off, SS)
+     - 0
+     - +9.5 slice, +9.6 top (sign-off, FF)
+     - 0
+     - 0 (router and sign-off); top ECO routed in its second session
+     - test coverage 97.10% slice, 95.78% top; every step of ``make
+       signoff`` passes, run as its make target on one build, not as one
+       whole run
 
 Records
 -------
@@ -750,6 +775,9 @@ Records
 - Closure run 7: the slice laid out and signed off after the sweep's
   pressure-order mend, its two trials, and the top's ECO that stopped on
   routing violations
+- Closure run 8: both levels after the sweep's pass-end change, the cause
+  of ``closure-7``'s ECO routing violations and the ECO's route in
+  sessions of its own
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current
@@ -757,10 +785,10 @@ Records
 ``make pictures`` draws ``img/fre_slice_final.png`` and
 ``img/fre_top_final.png`` from the routed databases
 (``flow/scripts/picture.py``), and ``make ir125`` draws the ``ir125_``
-maps. ``img/fre_slice_final.png`` comes from ``closure-7``'s slice. The
-other committed ones come from ``closure-5`` (the layout pictures are
-the same files as from ``closure-3``, and ``make pictures`` and
-``make ir125`` on the build of ``closure-6`` drew the same files again). ``fre_slice_place.png`` and
+maps. The layout pictures come from ``closure-8``. The ``ir125_`` maps
+come from ``closure-5`` (``make ir125`` on the build of ``closure-6`` drew
+the same files again), as their record says; ``closure-8``'s maps stayed in
+its build. ``fre_slice_place.png`` and
 ``fre_top_place.png`` came from the placed databases of ``slice-place-1``
 and ``top-place-3``, and the ``fre_top_macros_`` ones from the two macro
 arrangements (their record).

@@ -367,13 +367,21 @@ to go first and to go at all.
    * - RTL
      - ``pressure_tick_order``
      - ``pressure_walk_phases``
+     - ``pressure_stalled_expiry``
    * - e1c9337 (release 1.1)
      - 81 of 104 cases fail
      - not run on its own
+     - not run
    * - c12d505 (threshold follows the tick)
      - passes
      - 62 of 64 cases fail
-   * - 99fa6f2 and later
+     - not run
+   * - 99fa6f2 (passes from the onset)
+     - passes
+     - passes
+     - 64 of 64 cases fail
+   * - 2f054a8 and later
+     - passes
      - passes
      - passes
 
@@ -391,8 +399,37 @@ pointer waits during pressure (record register held full by the egress, or
 many small older slots taken two cycles apart) falls behind the other
 banks, which then step down and take a younger slot elsewhere; and a
 pointer that waits in the last cycle before pressure sets the bank's pass
-end one slot short, so that bank runs one level low. Neither has a case in
-the bench, since both fail on the present RTL. The README lists both.
+end one slot short, so that bank runs one level low.
+
+The second is mended in 2f054a8: the pass end is the pointer when it
+advances in the last cycle without pressure, and the slot before it when it
+waits. ``pressure_stalled_expiry`` holds it, written from the Expiry
+section of the interface specification. With ``PRESCALE`` 1 and ``TICKS``
+6, two slots of every bank are one tick older than six others, and they
+time out with the seventh tick. Before that tick ``out_ready`` falls and
+completed one-cell frames fill the egress, the record queues and every
+bank's record register, so each bank's sweep waits on the first older slot
+that it reaches. A 4095-byte fragment then begins pressure during that
+wait, and ``out_ready`` rises again. Eight rounds turn the slots of every
+bank, so the 64 cases put the older pair at every slot index. No younger
+slot of a bank may go for ``PRESSURE`` while an older one is still there,
+and both older slots must go. Two guards fail a round when pressure never
+began or no slot went for ``PRESSURE``, and each was seen to fire on a
+shortened fragment. On 99fa6f2 all 64 cases fail, the first with::
+
+    pressure stalled expiry: case 0, bank 0: slot 0 went first, slot 1 went for PRESSURE before the older slot 32
+
+On 2f054a8 all pass, and in a build of this case alone under seeds 2 to 9
+too (on 99fa6f2 seeds 2, 3 and 5 fail all 64). The case adds about 33,500
+cycles, so the pressure run takes about 570,000 (watchdog 640,000). Its tick
+times were found once by watching the tick and pressure inside the design
+in a scratch simulation; the case itself reads only ports, and nothing in
+it checks that every sweep was waiting, other than the order of the punts
+and the guards. The moment of onset is fixed, and pressure that begins in
+the very cycle in which the waiting expiry is taken is not arranged.
+
+The first break, a bank falling behind the others, has no case in the
+bench, since it fails on the present RTL. The README lists it.
 
 The slice's mutants in ``closure-7``'s sign-off: 28 of 30 over all modules
 (survivors 8, ``bank_busy[1]``, and 18, ``record_full`` at 1, as before) and

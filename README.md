@@ -9,44 +9,48 @@ and punted fragments leave on a 256-bit egress stream. The design is ASAP7,
 with four hardened slices on a switched rail and 24 SRAM macros, taken from
 RTL to GDS with OpenROAD-flow-scripts and our own Tcl.
 
-![routed top level of runs closure-5 and closure-6 (the same layout) with the four slices in the north row](runs/img/fre_top_final.png)
+![routed top level of run closure-8 with the four slices in the north row](runs/img/fre_top_final.png)
 
 The Ischia-FRE specification, the Ischia-FRE interface (ports and
 registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-The slice's timer sweep changed after release 1.1, for the pressure order
-of the interface specification (see RTL freeze). At the present commit the
-slice partition is laid out again and signed off: in run `closure-7` the
-slice (`fre_slice`) gives SIGNOFF PASS with 28 checks, and its target
-check, its stuck-at ATPG and its pattern check pass. The top level is not
-yet signed off on the new slice: its ECO, which met setup and hold in its
-own estimate, stopped with 201 routing violations on M1 and M2 next to
-clock nets (record of `closure-7`), so neither the top's sign-off run, nor
-the checks on its final netlist, nor a whole `make signoff` ran at the
-present commit. That is open. `signoff/pending` is empty. The slice of `closure-7` was
-laid out on a fresh clone at 94627d9, and its sign-off run and checks ran
-on a clone at 9a30b77; the commits between change only the testbench and
-documents, and the later ones the stamp proof's harness and documents.
+Both levels are signed off at the present commit, in run `closure-8`: the
+slice partition (`fre_slice`) gives SIGNOFF PASS with 28 checks and the top
+level (`fre_top`) with 29. The slice's timer sweep changed after release
+1.1, for the pressure order of the interface specification (see RTL
+freeze), so both levels were laid out again. The layouts ran on a fresh
+clone at 2f054a8, and the top's ECO stage onward ran again at ad23c7a
+after its thread count changed. The build folder was copied from
+`closure-7`, and every stage whose inputs had changed by content ran
+again, that is the whole slice and the top from detailed placement on. The sign-off runs and the project's own checks ran on the
+same clone at ad23c7a; the later commits change only documents, run
+records, the layout pictures and `runs/signoff.csv`. A whole `make signoff`
+from a clean checkout and `signoff run --release` were not run at this
+commit, so no release carries the sweep's mend yet. `signoff/pending` is
+empty.
 
-| slice figure at the present commit | specification | measured in `closure-7` | state |
+| figure at the present commit | specification | measured in `closure-8` | state |
 |---|---|---|---|
-| setup at SS, hold at FF | 1111 ps, 30 ps uncertainty, 5% derate | +9.3 ps, +9.7 ps (sign-off, every mode) | met |
-| slews | 320 ps | 0 pins over, worst 0.29 ns at SS | met |
-| cells | 44,000 synthesized at most | 18,958 synthesized, 22,121 placed | met |
-| SLVT share | at most 35% of cells | 20.3% (target check) | met |
-| stuck-at test coverage | at least 95% | 97.17% of listed faults, 96.46% collapsed; 2,977 patterns and 4 chain tests, 20.93 ms | met (estimate) |
-| pattern check | 64 patterns through the chains | 0 of 198,156 bits differ (Icarus) | met |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 and 18; lines 100%, branches 99.2% | met |
-| power at TT on the workload | none stated | 19.4 mW | estimate |
+| setup at SS (slice, top) | 1111 ps, 30 ps uncertainty, 5% derate | slice +3.2 ps; top +26.0 ps in func, +32.2 ps in slices_off (sign-off) | met, slice thin |
+| hold at FF (slice, top) | 10 ps uncertainty | slice +9.5 ps; top +9.6 ps at FF, +17.4 ps at TT, +23.2 ps at SS (sign-off, every mode) | met |
+| slews, clock slews | Liberty and SDC limits; clock 60 ps at TT | 0 pins over; worst 0.296 ns (slice) and 0.287 ns (top) at SS; clock pins 18.3 and 27.0 ps | met |
+| cells | 44,000 (slice) and 34,000 (top) synthesized at most | slice 18,969 synthesized, 22,096 placed; top 31,873 synthesized, 37,607 placed | met |
+| SLVT share | at most 35% of cells | slice 17.3%, top 11.6% (target check) | met |
+| static drop at the workload | slice 0.4%, top 2.0% | slice 0.23%; top VDD 1.19%, VDD_SW 1.06%, VSS 0.89% (sign-off) | met (estimates) |
+| stuck-at test coverage | at least 95% | slice 97.10% listed, 96.32% collapsed, 2,486 patterns, 17.5 ms; top 95.78% listed, 95.10% collapsed, 5,675 patterns, 61.7 ms | met (estimates) |
+| pattern check | 64 patterns of each level through the chains | 0 of 198,622 bits differ (slice, Icarus), 0 of 1,176,926 (top, Verilator, four seeds) | met |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | slice 28 and 18, lines 100%, branches 99.2%; top 28 and 20, lines 99.8%, branches 99.6% | met |
+| power at TT on the workload | none stated | top 123.2 mW with the slices, slice 19.2 mW | estimates |
+| flat timing of both levels | every mode, SS and FF | worst setup +3.2 ps (func SS, inside a slice), worst hold +9.5 ps (FF); every loaded driver annotated | met |
+| scan shift, four-state reset | full scan; no control output unknown after reset | slice 4 chains (2,794 flops), top 16 chains (17,317 flops) shifted through; control outputs of both levels known in every cycle after reset | met |
+| power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | met |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.49%, VDD_SW 1.61% (through a slice), VSS 1.38% | met (estimates) |
+| hand-off | every view read back | built with both sign-off summaries at SIGNOFF PASS, every view read back (`make handoff-check`) | met |
 
-The top's RTL checks ran at the present commit in the landing checks on a
-clean clone at 3ab5450: mutants 28 of 30 and 20 of 20, lines 99.8% and
-branches 99.6%.
-
-Release 1.1, the last build with both levels signed off, carries the two
-pressure-order faults that the sweep's changes mend. It is cut from run
+Release 1.1, the last release, carries the two pressure-order faults that
+the sweep's first two changes mend. It is cut from run
 `closure-6`, `make signoff` from a clean
 checkout (an empty build folder) at commit 5880bd2, which took 3 h 58 min.
 It adds test sign-off to release 1.0. Both levels give SIGNOFF PASS, the
@@ -106,32 +110,27 @@ whose SRAM behaviour comes from the kit's fakeram behavioural model.
 
 ### Open items
 
-- The top level at the present commit: a new layout on the new slice (its
-  ECO's incremental route ended with 201 violations), its sign-off run, the checks on
-  its final netlist (target check, scan shift, four-state reset, flat
-  timing, power cycle, SRAM power, drop at 1.25 times, ATPG, pattern check),
-  the hand-off and one whole `make signoff` from a clean checkout. Until
-  then no release carries the sweep's mend.
-- The two pressure-order breaks listed under known weaknesses that remain
-  after the mend.
+- A whole `make signoff` from a clean checkout at the present commit and
+  `signoff run --release` on its build, for a release with the sweep's
+  mend.
+- The pressure-order break across banks listed under known weaknesses.
+- The slice's setup margin is 3.2 ps (`execute_bypass` to `slot_valid` in
+  bank 1), down from 9.3 ps in `closure-7`.
 
 These stay listed from release 1.1:
 
-- The top's setup margin is 3.0 ps, from the `out_ready` port to the
-  egress holding registers, after the ECO. `closure-1` had +25.0 ps there
-  with the clamps placed freely. The path is ten cells deep after its port
-  buffer, and 44.8 ps of it is derate on the clock path that the budget's
-  reference register shares with the capturing register (record of
-  `closure-5`). No attempt was made to widen it. Letting `out_ready`
-  choose at the holding registers' last multiplexer would shorten the path
-  but is an RTL change.
+- Release 1.1's top setup margin is 3.0 ps, from the `out_ready` port to
+  the egress holding registers. At the present commit the same path has
+  +26.0 ps (`closure-8`). Nothing was changed for that path; the margin
+  comes from the new placement.
 - Scan test of the top's own flops needs the slice rail on (design review,
   row DR-17).
 - The scan patterns test neither the SRAM macros nor the clamp enables
   (design review, rows DR-24 and DR-26). The chip's memory test must cover
   the macros.
-- The top's stuck-at test coverage is 95.72% of listed faults and 95.04%
-  collapsed, close to the 95% target. Most of what is left sits behind the
+- The top's stuck-at test coverage is close to the 95% target: 95.72% of
+  listed faults and 95.04% collapsed in release 1.1, 95.78% and 95.10% in
+  `closure-8`. Most of what is left sits behind the
   SRAM read data and on the SRAM inputs (32,392 listed faults untestable
   under the memory model), and an SRAM bypass in test mode, tried as
   `bypass-trial-1`, cost the slice setup and the top's ECO its routing; it
@@ -149,22 +148,15 @@ These stay listed from release 1.1:
   register held full while `out_ready` is low, or a run of many qualifying
   slots, each taken two cycles apart) falls behind, so the other banks can
   step down and expire a slot one tick younger before it reaches its older
-  slot. A probe outside the testbench on the present RTL (run
-  `order-probe-2`) found this in 235 of 770 arranged cases with the record
-  register held for 512 cycles or more, and in 44 of 480 with 24 or more
-  small older slots in one bank. A threshold shared by all banks of all
-  four slices would mend it, and needs signals between the slices and the
-  top. Not mended.
-- The sweep records where its pass ends as the pointer stands in the last
-  cycle before pressure, even when the pointer waits in that cycle on a
-  timed-out slot. The bank's first pass at threshold 7 then ends after one
-  slot, so it runs one level below the other banks, and a slot one tick
-  younger in it can go before an older slot in another bank
-  (`order-probe-2`: 15 of 704 arranged cases, each with pressure beginning
-  in exactly such a cycle). Taking the pointer's next value
-  (`pass_end <= advance ? pointer : pointer - 1`) removed every such case in
-  a scratch copy of the RTL, but the change needs a new layout of both
-  levels and was not made.
+  slot. A probe outside the testbench on 99fa6f2 (run `order-probe-2`)
+  found this in 235 of 770 arranged cases with the record register held
+  for 512 cycles or more, and in 44 of 480 with 24 or more small older
+  slots in one bank. The pass-end change of 2f054a8 does not touch a wait
+  inside a pass, so the break stands at the present commit; that comes
+  from reading the RTL, and the probe was not run again. A threshold
+  shared by all banks of all four slices would mend it, and needs new
+  signals between the slices and the top and a new floorplan of both
+  levels. Not mended.
 - A stale slot waits to expire while egress backpressure keeps its bank's
   record register full, and once the register frees it can take up to 8
   more ticks.
@@ -289,10 +281,13 @@ reports of the first full pass (the SRAM read and the egress registers no
 longer wait on `out_ready` in front of a clock gate, and the egress beat is
 cleared by reset). Since then only the slice's timer sweep has changed, for
 the pressure order of the interface specification (section Expiry):
-c12d505 raises the pressure threshold with the ages at each tick, and
+c12d505 raises the pressure threshold with the ages at each tick,
 99fa6f2 counts each pressure pass from where the sweep's pointer stood when
-pressure began, so that the first pass sees every slot. Each change has a
-testbench case in the pressure run that fails without it. Any later RTL
+pressure began, so that the first pass sees every slot, and 2f054a8 ends
+that pass on the slot before the one under the pointer in the first cycle
+of pressure, so that a pointer waiting on a nomination as pressure begins
+no longer cuts the first pass to one slot. Each change has a testbench case
+in the pressure run that fails without it. Any later RTL
 change needs a reason from a report, a review or a failing test.
 
 The outlines that the slices' 52% utilization gives, for the limits:
@@ -344,7 +339,7 @@ used.
 | `make ci` | bench, mutants and coverage, mutant proofs, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below; fails unless every level says SIGNOFF PASS and every one of the project's own checks passes (about 4 hours at eight flow threads in `closure-6`) |
 | `make slice-final`, `make top-final` | the flow of a level to GDS (the top builds the slice first) |
-| `make top-eco` | the top's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place |
+| `make top-eco` | the top's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place in sessions of its own (a new one after each stop on a pin without an access point) |
 | `make handoff` | both levels to GDS with their views, then GDS, LEF, Liberty, netlist, SPEF of each corner, SDC of each mode, UPF, pin order, scan description and sign-off results in `build/handoff/` |
 | `make handoff-check` | every hand-off view present and read by KLayout, OpenROAD or OpenSTA; `make handoff-check-bad` shows it failing on bad copies |
 | `make slice-check-final`, `make top-check-final` | utilization, aspect, channels, pin sides, macros, scan chains, routing layers, SLVT share and bumps on the final layouts |
