@@ -200,7 +200,9 @@ setup figure of +3.2 ps is the slice's own worst path. ``make pictures``
 drew the committed layout pictures from this build.
 
 The landing checks (``bash .ci/run`` with an empty home folder) on a clean
-clone at ad23c7a: 12 passed, 0 failed, 1,154 s in all steps.
+clone at ad23c7a: 12 passed, 0 failed, 1,154 s in all steps; and on a clean
+clone at 0763a4e, which adds this record and the documents: 12 passed, 0
+failed, 857 s.
 
 Not run
 -------
