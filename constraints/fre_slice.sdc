@@ -69,10 +69,10 @@ set_input_delay {*}$core -max $slice_budget [get_ports cpl_credit]
 set_input_delay {*}$core -min 0 [get_ports cpl_credit]
 
 # Timer, pressure and power control
-set control [get_ports {tick timeout_ticks* pressure expire_all}]
+set control [get_ports {tick timeout_ticks* pressure pressure_step expire_all}]
 set_input_delay {*}$core -max $slice_budget $control
 set_input_delay {*}$core -min 0 $control
-set status [get_ports {slice_ready slice_idle}]
+set status [get_ports {slice_ready slice_idle pressure_done}]
 set_output_delay {*}$core -max $slice_budget $status
 set_output_delay {*}$core -min 0 $status
 

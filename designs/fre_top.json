@@ -9,6 +9,7 @@
     "rtl/fre_egress.v",
     "rtl/fre_ingress.v",
     "rtl/fre_iso.v",
+    "rtl/fre_passctl.v",
     "rtl/fre_pwrctl.v",
     "rtl/fre_regport.v",
     "rtl/fre_regs.v",

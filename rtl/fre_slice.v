@@ -31,6 +31,8 @@ module fre_slice (
   tick,
   timeout_ticks,
   pressure,
+  pressure_step,
+  pressure_done,
   expire_all,
   slice_ready,
   slice_idle
@@ -67,6 +69,8 @@ module fre_slice (
   input  wire                 tick;
   input  wire [2:0]           timeout_ticks;
   input  wire                 pressure;
+  input  wire                 pressure_step;
+  output wire                 pressure_done;
   input  wire                 expire_all;
   output reg                  slice_ready;
   output reg                  slice_idle;
@@ -114,6 +118,7 @@ module fre_slice (
   reg tick_q;
   reg [2:0] timeout_ticks_q;
   reg pressure_q;
+  reg pressure_step_q;
   reg expire_all_q;
 
   always @(posedge clk) begin
@@ -121,11 +126,13 @@ module fre_slice (
       tick_q <= 1'b0;
       timeout_ticks_q <= 3'd0;
       pressure_q <= 1'b0;
+      pressure_step_q <= 1'b0;
       expire_all_q <= 1'b0;
     end else begin
       tick_q <= tick;
       timeout_ticks_q <= timeout_ticks;
       pressure_q <= pressure;
+      pressure_step_q <= pressure_step;
       expire_all_q <= expire_all;
     end
   end
@@ -338,6 +345,7 @@ module fre_slice (
   wire [63:0] slot_valid [0:BANKS-1];
   wire [BANKS-1:0] bank_busy;
   wire [BANKS-1:0] bank_occupied;
+  wire [BANKS-1:0] pass_done;
 
   genvar b;
   generate
@@ -367,11 +375,13 @@ module fre_slice (
         .epoch_step      (tick_q),
         .timeout_ticks   (timeout_ticks_q),
         .pressure        (pressure_q),
+        .pass_step       (pressure_step_q),
         .expire_all      (expire_all_q),
         .taken           (nominate_take),
         .nominate        (nominate),
         .nominate_slot   (nominate_slot),
-        .nominate_reason (nominate_reason)
+        .nominate_reason (nominate_reason),
+        .pass_done       (pass_done[b])
       );
 
       // A bank starts only when its record register is empty at the next write-back
@@ -432,6 +442,9 @@ module fre_slice (
       assign bank_occupied[b] = bank_busy[b] | (|slot_valid[b]);
     end
   endgenerate
+
+  // Every bank has finished its pressure pass
+  assign pressure_done = &pass_done;
 
   // Idle status
   always @(posedge clk) begin

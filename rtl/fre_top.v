@@ -44,7 +44,7 @@ module fre_top (
 
   `include "fre_config.vh"
 
-  localparam integer LO_WIDTH = 205;
+  localparam integer LO_WIDTH = 206;
 
   // Core reset
   wire core_rst_n;
@@ -283,6 +283,19 @@ module fre_top (
     .timeout_ticks (timeout_ticks)
   );
 
+  // Pressure passes
+  wire [3:0] pressure_done;
+  wire pressure_step;
+
+  fre_passctl u_passctl (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .pressure      (pressure),
+    .tick          (tick),
+    .pressure_done (pressure_done),
+    .pressure_step (pressure_step)
+  );
+
   // Completion queue and egress
   wire [3:0] cpl_valid;
   wire [3:0] cpl_punt;
@@ -402,6 +415,7 @@ module fre_top (
   wire [154:0] s0_cpl_desc;
   wire         s0_slice_ready;
   wire         s0_slice_idle;
+  wire         s0_pressure_done;
 
   fre_slice u_slice0 (
     .clk           (clk),
@@ -431,6 +445,8 @@ module fre_top (
     .tick          (tick),
     .timeout_ticks (timeout_ticks),
     .pressure      (pressure),
+    .pressure_step (pressure_step),
+    .pressure_done (s0_pressure_done),
     .expire_all    (expire_all),
     .slice_ready   (s0_slice_ready),
     .slice_idle    (s0_slice_idle)
@@ -442,9 +458,9 @@ module fre_top (
   ) u_iso0 (
     .iso_en (iso_en),
     .iso_n  (iso_n),
-    .lo_in  ({s0_slice_ready, s0_cpl_desc, s0_cpl_count, s0_cpl_total, s0_cpl_frag_id, s0_cpl_tunnel,
+    .lo_in  ({s0_pressure_done, s0_slice_ready, s0_cpl_desc, s0_cpl_count, s0_cpl_total, s0_cpl_frag_id, s0_cpl_tunnel,
               s0_cpl_reason, s0_cpl_punt, s0_cpl_valid, s0_dsp_credit, s0_scan_out}),
-    .lo_out ({slice_ready[0], cpl_desc[154:0], cpl_count[2:0], cpl_total[11:0],
+    .lo_out ({pressure_done[0], slice_ready[0], cpl_desc[154:0], cpl_count[2:0], cpl_total[11:0],
               cpl_frag_id[15:0], cpl_tunnel[7:0], cpl_reason[2:0], cpl_punt[0],
               cpl_valid[0], dsp_credit[0], s0_scan_clamped}),
     .hi_in  (s0_slice_idle),
@@ -463,6 +479,7 @@ module fre_top (
   wire [154:0] s1_cpl_desc;
   wire         s1_slice_ready;
   wire         s1_slice_idle;
+  wire         s1_pressure_done;
 
   fre_slice u_slice1 (
     .clk           (clk),
@@ -492,6 +509,8 @@ module fre_top (
     .tick          (tick),
     .timeout_ticks (timeout_ticks),
     .pressure      (pressure),
+    .pressure_step (pressure_step),
+    .pressure_done (s1_pressure_done),
     .expire_all    (expire_all),
     .slice_ready   (s1_slice_ready),
     .slice_idle    (s1_slice_idle)
@@ -503,9 +522,9 @@ module fre_top (
   ) u_iso1 (
     .iso_en (iso_en),
     .iso_n  (iso_n),
-    .lo_in  ({s1_slice_ready, s1_cpl_desc, s1_cpl_count, s1_cpl_total, s1_cpl_frag_id, s1_cpl_tunnel,
+    .lo_in  ({s1_pressure_done, s1_slice_ready, s1_cpl_desc, s1_cpl_count, s1_cpl_total, s1_cpl_frag_id, s1_cpl_tunnel,
               s1_cpl_reason, s1_cpl_punt, s1_cpl_valid, s1_dsp_credit, s1_scan_out}),
-    .lo_out ({slice_ready[1], cpl_desc[309:155], cpl_count[5:3], cpl_total[23:12],
+    .lo_out ({pressure_done[1], slice_ready[1], cpl_desc[309:155], cpl_count[5:3], cpl_total[23:12],
               cpl_frag_id[31:16], cpl_tunnel[15:8], cpl_reason[5:3], cpl_punt[1],
               cpl_valid[1], dsp_credit[1], s1_scan_clamped}),
     .hi_in  (s1_slice_idle),
@@ -524,6 +543,7 @@ module fre_top (
   wire [154:0] s2_cpl_desc;
   wire         s2_slice_ready;
   wire         s2_slice_idle;
+  wire         s2_pressure_done;
 
   fre_slice u_slice2 (
     .clk           (clk),
@@ -553,6 +573,8 @@ module fre_top (
     .tick          (tick),
     .timeout_ticks (timeout_ticks),
     .pressure      (pressure),
+    .pressure_step (pressure_step),
+    .pressure_done (s2_pressure_done),
     .expire_all    (expire_all),
     .slice_ready   (s2_slice_ready),
     .slice_idle    (s2_slice_idle)
@@ -564,9 +586,9 @@ module fre_top (
   ) u_iso2 (
     .iso_en (iso_en),
     .iso_n  (iso_n),
-    .lo_in  ({s2_slice_ready, s2_cpl_desc, s2_cpl_count, s2_cpl_total, s2_cpl_frag_id, s2_cpl_tunnel,
+    .lo_in  ({s2_pressure_done, s2_slice_ready, s2_cpl_desc, s2_cpl_count, s2_cpl_total, s2_cpl_frag_id, s2_cpl_tunnel,
               s2_cpl_reason, s2_cpl_punt, s2_cpl_valid, s2_dsp_credit, s2_scan_out}),
-    .lo_out ({slice_ready[2], cpl_desc[464:310], cpl_count[8:6], cpl_total[35:24],
+    .lo_out ({pressure_done[2], slice_ready[2], cpl_desc[464:310], cpl_count[8:6], cpl_total[35:24],
               cpl_frag_id[47:32], cpl_tunnel[23:16], cpl_reason[8:6], cpl_punt[2],
               cpl_valid[2], dsp_credit[2], s2_scan_clamped}),
     .hi_in  (s2_slice_idle),
@@ -585,6 +607,7 @@ module fre_top (
   wire [154:0] s3_cpl_desc;
   wire         s3_slice_ready;
   wire         s3_slice_idle;
+  wire         s3_pressure_done;
 
   fre_slice u_slice3 (
     .clk           (clk),
@@ -614,6 +637,8 @@ module fre_top (
     .tick          (tick),
     .timeout_ticks (timeout_ticks),
     .pressure      (pressure),
+    .pressure_step (pressure_step),
+    .pressure_done (s3_pressure_done),
     .expire_all    (expire_all),
     .slice_ready   (s3_slice_ready),
     .slice_idle    (s3_slice_idle)
@@ -625,9 +650,9 @@ module fre_top (
   ) u_iso3 (
     .iso_en (iso_en),
     .iso_n  (iso_n),
-    .lo_in  ({s3_slice_ready, s3_cpl_desc, s3_cpl_count, s3_cpl_total, s3_cpl_frag_id, s3_cpl_tunnel,
+    .lo_in  ({s3_pressure_done, s3_slice_ready, s3_cpl_desc, s3_cpl_count, s3_cpl_total, s3_cpl_frag_id, s3_cpl_tunnel,
               s3_cpl_reason, s3_cpl_punt, s3_cpl_valid, s3_dsp_credit, s3_scan_out}),
-    .lo_out ({slice_ready[3], cpl_desc[619:465], cpl_count[11:9], cpl_total[47:36],
+    .lo_out ({pressure_done[3], slice_ready[3], cpl_desc[619:465], cpl_count[11:9], cpl_total[47:36],
               cpl_frag_id[63:48], cpl_tunnel[31:24], cpl_reason[11:9], cpl_punt[3],
               cpl_valid[3], dsp_credit[3], s3_scan_clamped}),
     .hi_in  (s3_slice_idle),

@@ -19,8 +19,8 @@ proc ports_of {pattern} {
 # Dispatch bus, then the clock and control ports, then the completion bus
 set order {}
 foreach pattern {dsp_valid dsp_slot* dsp_tunnel* dsp_frag_id* dsp_offset* dsp_length* dsp_last dsp_head* dsp_credit
-                 tick timeout_ticks* pressure expire_all rst_n clk test_mode scan_en scan_in* scan_out*
-                 slice_ready slice_idle cpl_credit cpl_valid cpl_punt cpl_reason* cpl_tunnel* cpl_frag_id*
+                 tick timeout_ticks* pressure pressure_step expire_all rst_n clk test_mode scan_en scan_in* scan_out*
+                 slice_ready slice_idle pressure_done cpl_credit cpl_valid cpl_punt cpl_reason* cpl_tunnel* cpl_frag_id*
                  cpl_total* cpl_count* cpl_desc*} {
     lappend order {*}[ports_of $pattern]
 }

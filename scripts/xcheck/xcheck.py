@@ -29,6 +29,7 @@ LEVELS = {
             "cpl_valid": "clk",
             "slice_ready": "clk",
             "slice_idle": "clk",
+            "pressure_done": "clk",
         },
         "data": ["scan_out", "cpl_punt", "cpl_reason", "cpl_tunnel", "cpl_frag_id",
                  "cpl_total", "cpl_count", "cpl_desc"],

@@ -24,6 +24,7 @@ module fre_bank_stamp_check (
   input wire         enable,
   input wire [2:0]   timeout_ticks,
   input wire         pressure,
+  input wire         pass_step,
   input wire         expire_all
 );
 
@@ -31,6 +32,7 @@ module fre_bank_stamp_check (
   wire [5:0]  nominate_slot;
   wire [2:0]  nominate_reason;
   wire        nominate_take;
+  wire        pass_done;
   wire [63:0] slot_valid;
   wire [191:0] slot_stamp;
 
@@ -79,11 +81,13 @@ module fre_bank_stamp_check (
     .epoch_step      (epoch_step),
     .timeout_ticks   (timeout_ticks),
     .pressure        (pressure),
+    .pass_step       (pass_step),
     .expire_all      (expire_all),
     .taken           (nominate_take),
     .nominate        (nominate),
     .nominate_slot   (nominate_slot),
-    .nominate_reason (nominate_reason)
+    .nominate_reason (nominate_reason),
+    .pass_done       (pass_done)
   );
 
   // Stamps as the mutant writes them
@@ -106,6 +110,7 @@ module fre_bank_stamp_check (
   wire       mutant_nominate;
   wire [5:0] mutant_slot;
   wire [2:0] mutant_reason;
+  wire       mutant_pass_done;
 
   fre_sweep u_mutant_sweep (
     .clk             (clk),
@@ -117,11 +122,13 @@ module fre_bank_stamp_check (
     .epoch_step      (epoch_step),
     .timeout_ticks   (timeout_ticks),
     .pressure        (pressure),
+    .pass_step       (pass_step),
     .expire_all      (expire_all),
     .taken           (mutant_nominate & dut.can_start),
     .nominate        (mutant_nominate),
     .nominate_slot   (mutant_slot),
-    .nominate_reason (mutant_reason)
+    .nominate_reason (mutant_reason),
+    .pass_done       (mutant_pass_done)
   );
 
   // Neither stamp array is reset, and both start with the same content
@@ -160,6 +167,7 @@ module fre_bank_stamp_check (
       assert (u_mutant_sweep.pointer == u_sweep.pointer);
       assert (u_mutant_sweep.level == u_sweep.level);
       assert (u_mutant_sweep.pass_end == u_sweep.pass_end);
+      assert (mutant_pass_done == pass_done);
       assert (mutant_nominate == nominate);
       if (nominate) begin
         assert (mutant_slot == nominate_slot && mutant_reason == nominate_reason);
