@@ -706,6 +706,18 @@ which hold each one at the idle value in the table while the slices are off.
      - 1
      -
      - expire the oldest slots
+   * - ``pressure_step``
+     - in
+     - 1
+     -
+     - one-cycle step: every bank lowers its pressure threshold by one and
+       starts a new pass
+   * - ``pressure_done``
+     - out
+     - 1
+     - 0
+     - every bank of the slice has finished its pass at the present pressure
+       threshold
    * - ``expire_all``
      - in
      - 1
@@ -736,3 +748,14 @@ a bank can produce has room, and no completion or expiry is ever lost. While
 its reset is asserted the slice ignores ``dsp_valid`` and ``cpl_credit``, and
 the top holds the slice reset for 16 cycles, longer than any credit pulse
 takes to arrive.
+
+Under pressure, all eight banks keep one age threshold. Each bank's sweep
+makes a pass of its 64 slots at the threshold, and ``pressure_done`` rises
+once both banks of the slice have finished theirs. The top sends
+``pressure_step`` to all four slices together once all four report done, so
+no bank goes below a threshold while another can still hold an unvisited
+slot at it. ``pressure_done`` falls at the second edge after the slice
+receives ``pressure_step``, after a cycle without ``pressure``, or after a
+``tick`` that comes while the threshold is 7. The top sends no step in a
+cycle with ``tick`` or within three cycles after a step, a tick or a cycle
+without ``pressure``.

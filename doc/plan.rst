@@ -159,12 +159,24 @@ neither can lose or repeat a fragment. With ``TICKS`` at most 6 and a tick at
 least 256 cycles apart, a stale slot has a whole tick period to be expired
 before its stamp could wrap.
 
-Under buffer pressure the sweep expires valid slots in order of age, in passes
-with an age threshold that starts at 7, falls by one after each pass and rises
-with the ages at each tick. A pass covers all 64 slots of the bank, counted
-from the slot under the pointer in the first cycle of pressure, so every bank
-steps its threshold on the same cycle unless its pointer has waited on a
-nomination.
+Under buffer pressure the sweeps expire valid slots in order of age, in
+passes with an age threshold that starts at 7 and rises with the ages at each
+tick. All eight banks keep one threshold. A pass covers all 64 slots of a
+bank, from the slot under the pointer in its first cycle, and a bank whose
+pointer waits on a nomination (many slots to take, or a record register held
+full by the egress) simply takes longer. Each sweep reports a finished pass,
+each slice sends the AND of its two banks to the top on ``pressure_done``, and
+``fre_passctl`` in the top sends ``pressure_step`` to all four slices once all
+four report done. The step lowers every bank's threshold on the same edge and
+starts a new pass in each. At 7 the threshold cannot rise with the ages, so a
+tick there starts a new pass in every bank, for the slots that have just
+reached 7, and the top sends no step in a tick cycle. A slice lowers
+``pressure_done`` two edges after a step, a tick or a cycle without pressure
+reaches it, and the top registers it once more, so ``fre_passctl`` holds the
+next step back for three cycles after each of these. The proof
+``verif/sby/fre_passctl.sby`` shows, for four slices with real sweeps on free
+slot contents, that a step reaches a bank only after that bank has finished
+its pass and that all banks keep one threshold.
 During the power-down drain the sweep expires every valid slot whatever its
 age.
 
