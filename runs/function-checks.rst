@@ -428,8 +428,54 @@ it checks that every sweep was waiting, other than the order of the punts
 and the guards. The moment of onset is fixed, and pressure that begins in
 the very cycle in which the waiting expiry is taken is not arranged.
 
-The first break, a bank falling behind the others, has no case in the
-bench, since it fails on the present RTL. The README lists it.
+The first break, a bank falling behind the others, now has two cases in the
+pressure run, written from the Expiry section of the interface specification
+and read only at the ports.
+
+``pressure_crowded_bank`` puts the oldest group in one bank: a 64-cell slot A
+on index i and one-cell slots on the 40 indices before it. Twelve 64-cell
+slots follow one tick later in the other seven banks, and three fragments one
+tick after that leave 8 cells free. The one-cell slots give back only 40 of
+the 56 cells needed, so A must go, and no younger slot may go for
+``PRESSURE`` before the whole oldest group has left. Over 64 cases the bank,
+i and the delay of the last group change so that pressure begins at each of
+the 64 pointer positions against A. Each case prints the first oldest slot to
+leave, which shows where the pass began.
+
+``pressure_held_record`` keeps four older 64-cell slots in one bank and ten
+younger ones in the banks of the other slices. With ``out_ready`` low, eight
+completed one-cell frames for the older bank fill the egress, the records of
+its slice and its record register, and 80 more cells bring on pressure. The
+egress runs again 700 cycles later. No younger slot may then go for
+``PRESSURE`` while an older one is inside, and at least one older slot must
+go. The eight cases put the older slots in each bank in turn and move the
+trigger by 9 cycles each. Nothing at the ports shows that the record register
+was full, so that rests on the eight frames against the two records that the
+top holds for a slice. The cases read only the ports, but the frame count
+of the second case and the onset arithmetic of the first were sized from
+reading the sweep and slice RTL, not from the specification alone. No
+internal signal was probed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``pressure_crowded_bank``
+     - ``pressure_held_record``
+   * - 55e443f
+     - 33 of 64 cases fail
+     - 8 of 8 cases fail
+   * - 990bb95 (passes shared by all banks)
+     - passes
+     - passes
+
+On 55e443f, 31 of the failing crowded cases keep A and two keep one-cell
+slots while a younger slot goes. Every held case lets a younger slot go while
+the egress waits and keeps all four older slots. On 990bb95 no younger slot
+goes in either case, so the check never depends on the order of punts at the
+egress, which the specification leaves free. The same holds at seeds 2 to 4.
+The two cases add about 220,000 cycles, so the pressure run takes about
+790,000 (watchdog 860,000) and about 11 s of wall time.
 
 The slice's mutants in ``closure-7``'s sign-off: 28 of 30 over all modules
 (survivors 8, ``bank_busy[1]``, and 18, ``record_full`` at 1, as before) and

@@ -2486,8 +2486,8 @@ module fre_tb;
 
   // buffer pressure from frames that never complete
   task automatic run_pressure();
-    // the tick order, walk phase and stalled expiry cases take about 570,000 cycles
-    watchdog_cycles = 640000;
+    // the pressure order cases take about 790,000 cycles
+    watchdog_cycles = 860000;
     exact_mode = 0;
     boot(0);
     wait_power_state(P_ON, 3000, "power-up after reset");
@@ -2563,6 +2563,8 @@ module fre_tb;
     pressure_tick_order();
     pressure_walk_phases();
     pressure_stalled_expiry();
+    pressure_crowded_bank();
+    pressure_held_record();
   endtask
 
   // Core reset with a TIMEOUT write held through it, of PRESCALE 0 and TICKS 0 unless
@@ -3060,6 +3062,300 @@ module fre_tb;
     end
     if (failed.size() > 0) begin
       fail($sformatf("pressure stalled expiry: %0d of 64 cases fail, first %s", failed.size(), failed[0]));
+    end
+  endtask
+
+  // Oldest first across banks when one bank has many old slots to take at one threshold.
+  // The oldest group lies in one bank alone: slot A of 64 cells on index i and 40 one-cell
+  // slots on the indices just before it. A younger group of twelve 64-cell slots sits in
+  // the other seven banks one tick later, and the youngest group brings on pressure one
+  // more tick later, with 8 cells free. The one-cell slots give back 40 of the 56 cells
+  // needed, so A must go too, and no slot of a younger group may go for PRESSURE before
+  // the whole oldest group. Each case moves the delay less the index of A by one cycle
+  // modulo 64, so that over the 64 cases the passes start at every place against A.
+  task automatic pressure_crowded_bank();
+    int unsigned base;
+    bit [7:0] saved_mask;
+    string failed[$];
+    int kept_a;
+    int kept_older;
+    int state;
+    bit clamps;
+    bit ack;
+    int ready;
+    int free;
+
+    saved_mask = allow_mask;
+    allow_mask = 8'b1000_0000;
+    accept_tag = 0;
+    kept_a = 0;
+    kept_older = 0;
+    for (int n = 0; n < 64; n++) begin
+      int crowded;
+      int index;
+      int delay;
+      int others[0:6];
+      bit gone[0:40];
+      int left;
+      int first_oldest;
+      int younger_punts;
+      int unsigned punts_before;
+      string line;
+
+      crowded = n % 8;
+      index = (5 + 23 * n) % 64;
+      delay = (n + index) % 64 + 64 * (n % 2);
+      for (int m = 0; m < 7; m++) begin
+        others[m] = (crowded + 1 + m) % 8;
+      end
+      for (int k = 0; k <= 40; k++) begin
+        gone[k] = 0;
+      end
+      left = 41;
+      first_oldest = -1;
+      younger_punts = 0;
+      line = "";
+
+      // Ticks every 1024 cycles with TICKS 6, so no slot times out here. The write lands
+      // before it returns, and tick 2 must come before the youngest group.
+      pressure_phase_reset(base, 32'h0006_0003);
+      if (cyc - base > 60) begin
+        fail($sformatf("pressure crowded bank: case %0d, the TIMEOUT write returned at %0d", n, cyc - base));
+      end
+      punts_before = stat_reason[R_PRESSURE];
+
+      // oldest group in tick period 0
+      pressure_phase_wait(base, 140, "oldest group");
+      push_frag(8'd0, key_at(crowded % 4, crowded / 4, index, 1), 0, 2040, 0, 0);
+      for (int k = 1; k <= 40; k++) begin
+        push_frag(8'd0, key_at(crowded % 4, crowded / 4, (index - k + 64) % 64, 1), 0, 8, 0, 0);
+      end
+
+      // younger group in period 1, 872 cells held
+      pressure_phase_wait(base, 1100, "younger group");
+      for (int k = 0; k < 12; k++) begin
+        push_frag(8'd0, key_at(others[k % 7] % 4, others[k % 7] / 4, 5 * k + k % 5, 2), 0, 2040, 0, 0);
+      end
+      wait_sender_idle(3000);
+      read_status(state, clamps, ack, ready, free);
+      if (state != P_ON || free != 152) begin
+        fail($sformatf("pressure crowded bank: case %0d, power state %0d and %0d free cells before the youngest group, expected %0d and 152",
+                       n, state, free, P_ON));
+      end
+
+      // youngest group in period 2, which leaves 8 cells free
+      pressure_phase_wait(base, 2110 + delay, "youngest group");
+      if (stat_reason[R_PRESSURE] != punts_before) begin
+        line = {line, ", PRESSURE punts before the youngest group"};
+      end
+      push_frag(8'd0, key_at(others[0] % 4, others[0] / 4, 60, 3), 0, 2040, 0, 0);
+      push_frag(8'd0, key_at(others[1] % 4, others[1] / 4, 61, 3), 0, 2040, 0, 0);
+      push_frag(8'd0, key_at(others[2] % 4, others[2] / 4, 62, 3), 0, 512, 0, 0);
+
+      // PRESSURE punts as they leave
+      while (cyc - base < 3000) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready === 1'b1 && out_first === 1'b1 && out_punt === 1'b1 &&
+            out_reason === 3'(R_PRESSURE)) begin
+          int group;
+          int bank;
+          int slot;
+          group = int'(out_frag_id) >> KEY_SHIFT;
+          bank = slot_of(out_tunnel, out_frag_id) % NBANKS;
+          slot = (int'(out_frag_id) >> (2 + BANK_BITS)) % 64;
+          if (group == 1) begin
+            int place;
+            place = (index - slot + 64) % 64;
+            if (first_oldest < 0) begin
+              first_oldest = slot;
+            end
+            if (!gone[place]) begin
+              gone[place] = 1;
+              left = left - 1;
+            end
+          end else begin
+            if (younger_punts == 0 && left > 0) begin
+              line = {line, $sformatf(", bank %0d slot %0d of group %0d went at cycle %0d with %0s and %0d of the 40 one-cell slots still inside",
+                                      bank, slot, group, cyc - base, gone[0] ? "A gone" : "A", left - (gone[0] ? 0 : 1))};
+              if (!gone[0]) begin
+                kept_a = kept_a + 1;
+              end else begin
+                kept_older = kept_older + 1;
+              end
+            end
+            younger_punts = younger_punts + 1;
+          end
+        end
+      end
+      if (!gone[0]) begin
+        line = {line, ", A never went for PRESSURE"};
+      end
+
+      $display("pressure crowded bank: case %0d, bank %0d, A on slot %0d, youngest group at %0d, first oldest slot out %0d (%0d after A), %0d oldest and %0d younger PRESSURE punts",
+               n, crowded, index, 2110 + delay, first_oldest, first_oldest < 0 ? -1 : (first_oldest - index + 64) % 64,
+               41 - left, younger_punts);
+      if (line != "") begin
+        failed.push_back($sformatf("case %0d, bank %0d, A on slot %0d%s", n, crowded, index, line));
+      end
+    end
+
+    pressure_phase_reset(base);
+    wait_power_state(P_ON, 3000, "power-up after the last crowded bank case");
+    set_timeout(0, 0, 1);
+    allow_mask = saved_mask;
+    $display("pressure crowded bank: %0d of 64 cases fail, A kept in %0d, one-cell slots kept in %0d",
+             failed.size(), kept_a, kept_older);
+    foreach (failed[i]) begin
+      $display("pressure crowded bank: %s", failed[i]);
+    end
+    if (failed.size() > 0) begin
+      fail($sformatf("pressure crowded bank: %0d of 64 cases fail, first %s", failed.size(), failed[0]));
+    end
+  endtask
+
+  // Oldest first while one bank's record register is held full by a stalled egress. That
+  // bank holds four older 64-cell slots, and the banks of the other slices ten younger ones.
+  // With out_ready low, eight completed one-cell frames for the older bank fill the egress,
+  // the top's two records of its slice and its record register, with some left in its input
+  // queue. Two more open fragments then bring on pressure, which lasts while the egress is
+  // stopped, since the older bank cannot take its slots and no other bank may go below
+  // their age. Once the egress runs, no younger slot may go for PRESSURE while an older one
+  // is inside, and one older slot at least must go.
+  task automatic pressure_held_record();
+    int unsigned base;
+    bit [7:0] saved_mask;
+    string failed[$];
+    int state;
+    bit clamps;
+    bit ack;
+    int ready;
+    int free;
+
+    saved_mask = allow_mask;
+    allow_mask = 8'b1000_0000;
+    accept_tag = 0;
+    for (int n = 0; n < 8; n++) begin
+      int held;
+      int first;
+      int others[0:5];
+      int slice;
+      bit gone[0:3];
+      int left;
+      int younger_punts;
+      int unsigned trigger;
+      int unsigned release_at;
+      int unsigned punts_before;
+      string line;
+
+      held = n;
+      first = (5 * n + 2) % 16;
+      slice = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (s != held % 4) begin
+          others[2 * slice] = s;
+          others[2 * slice + 1] = s + 4;
+          slice = slice + 1;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        gone[k] = 0;
+      end
+      left = 4;
+      younger_punts = 0;
+      line = "";
+
+      pressure_phase_reset(base, 32'h0006_0003);
+      if (cyc - base > 60) begin
+        fail($sformatf("pressure held record: case %0d, the TIMEOUT write returned at %0d", n, cyc - base));
+      end
+      punts_before = stat_reason[R_PRESSURE];
+
+      // older slots in tick period 0, younger ones in period 1, 896 cells held
+      pressure_phase_wait(base, 140, "older slots");
+      for (int k = 0; k < 4; k++) begin
+        push_frag(8'd0, key_at(held % 4, held / 4, first + 16 * k, 1), 0, 2040, 0, 0);
+      end
+      pressure_phase_wait(base, 1100, "younger slots");
+      for (int k = 0; k < 10; k++) begin
+        push_frag(8'd0, key_at(others[k % 6] % 4, others[k % 6] / 4, 6 * k + 1, 2), 0, 2040, 0, 0);
+      end
+      wait_sender_idle(3000);
+      read_status(state, clamps, ack, ready, free);
+      if (state != P_ON || free != 128) begin
+        fail($sformatf("pressure held record: case %0d, power state %0d and %0d free cells after the fill, expected %0d and 128",
+                       n, state, free, P_ON));
+      end
+
+      // egress stopped, completed frames for the older bank only
+      pressure_phase_wait(base, 1880, "egress stop");
+      out_ready_force_low = 1;
+      for (int m = 0; m < 8; m++) begin
+        push_frag(8'd0, key_at(held % 4, held / 4, (first + 16 * (m / 2) + 4 + 4 * (m % 2)) % 64, 4), 0, 32, 1, 0);
+      end
+      wait_sender_idle(400);
+
+      // 80 cells in period 2 leave 40 free
+      pressure_phase_wait(base, 2110 + 9 * n, "trigger");
+      if (stat_reason[R_PRESSURE] != punts_before) begin
+        line = {line, ", PRESSURE punts before the trigger"};
+      end
+      trigger = cyc;
+      push_frag(8'd0, key_at(others[0] % 4, others[0] / 4, 62, 3), 0, 2040, 0, 0);
+      push_frag(8'd0, key_at(others[1] % 4, others[1] / 4, 63, 3), 0, 512, 0, 0);
+      wait_sender_idle(400);
+
+      // Every sweep has passed the older slots' age well before the egress runs again
+      release_at = trigger - base + 700;
+      pressure_phase_wait(base, release_at, "egress release");
+      out_ready_force_low = 0;
+
+      // PRESSURE punts as they leave
+      while (cyc - base < release_at + 460) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready === 1'b1 && out_first === 1'b1 && out_punt === 1'b1 &&
+            out_reason === 3'(R_PRESSURE)) begin
+          int group;
+          int bank;
+          int slot;
+          group = int'(out_frag_id) >> KEY_SHIFT;
+          bank = slot_of(out_tunnel, out_frag_id) % NBANKS;
+          slot = (int'(out_frag_id) >> (2 + BANK_BITS)) % 64;
+          if (group == 1) begin
+            if (!gone[(slot - first) / 16]) begin
+              gone[(slot - first) / 16] = 1;
+              left = left - 1;
+            end
+          end else begin
+            if (younger_punts == 0 && left > 0) begin
+              line = {line, $sformatf(", bank %0d slot %0d of group %0d went at cycle %0d with %0d older slots inside",
+                                      bank, slot, group, cyc - base, left)};
+            end
+            younger_punts = younger_punts + 1;
+          end
+        end
+      end
+      if (left == 4) begin
+        line = {line, ", no older slot went for PRESSURE"};
+      end
+
+      $display("pressure held record: case %0d, bank %0d, older slots from %0d, trigger at %0d, egress released at %0d, %0d older and %0d younger PRESSURE punts",
+               n, held, first, trigger - base, release_at, 4 - left, younger_punts);
+      if (line != "") begin
+        failed.push_back($sformatf("case %0d, bank %0d, older slots %0d, %0d, %0d and %0d%s",
+                                   n, held, first, first + 16, first + 32, first + 48, line));
+      end
+    end
+
+    pressure_phase_reset(base);
+    wait_power_state(P_ON, 3000, "power-up after the last held record case");
+    set_timeout(0, 0, 1);
+    allow_mask = saved_mask;
+    $display("pressure held record: %0d of 8 cases fail", failed.size());
+    foreach (failed[i]) begin
+      $display("pressure held record: %s", failed[i]);
+    end
+    if (failed.size() > 0) begin
+      fail($sformatf("pressure held record: %0d of 8 cases fail, first %s", failed.size(), failed[0]));
     end
   endtask
 
