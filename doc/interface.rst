@@ -309,12 +309,15 @@ punts the stored fragments, and the new fragment then opens the slot again.
 When free buffer cells plus cells held by queued egress jobs fall below 64,
 the sweep expires valid slots, oldest first, with reason ``PRESSURE``, until
 the count recovers. The sweeps see the count a few cycles late, so once enough
-cells have come back, pressure can still expire up to 4 more slots in each bank
-and 18 in all. Age is kept in ticks modulo 8, so among slots that have not
-been written for 8 ticks or more the order is free. That can happen only
-while expiry by age is off or held up by backpressure. Backpressure at the
-egress alone never expires a slot, since the cells of queued jobs count as
-returning. ``in_ready`` falls instead.
+cells have come back, pressure can still expire up to 4 more slots in each
+bank and 18 in all. All banks keep one age threshold and go below it only once
+every bank has looked at all its slots at it. So a bank whose record register
+is held full by egress backpressure holds the pressure expiry of every bank at
+the present threshold until its own expiry can go on. Age is kept in ticks
+modulo 8, so among slots that have not been written for 8 ticks or more the
+order is free. That can happen only while expiry by age is off or held up by
+backpressure. Backpressure at the egress alone never expires a slot, since the
+cells of queued jobs count as returning. ``in_ready`` falls instead.
 
 Punt reasons
 ~~~~~~~~~~~~

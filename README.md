@@ -113,7 +113,6 @@ whose SRAM behaviour comes from the kit's fakeram behavioural model.
 - A whole `make signoff` from a clean checkout at the present commit and
   `signoff run --release` on its build, for a release with the sweep's
   mend.
-- The pressure-order break across banks listed under known weaknesses.
 - The slice's setup margin is 3.2 ps (`execute_bypass` to `slot_valid` in
   bank 1), down from 9.3 ps in `closure-7`.
 
@@ -141,25 +140,14 @@ These stay listed from release 1.1:
 - Pressure expiry is oldest first only among slots written within the last
   8 ticks, since ages are kept modulo 8. The interface specification says
   so.
-- Pressure expiry can still break the specification's order across banks
-  when a bank's sweep pointer waits during pressure. Each of the eight
-  banks steps its own threshold after its own pass, and all start together
-  when pressure begins, but a bank whose nomination waits (its record
-  register held full while `out_ready` is low, or a run of many qualifying
-  slots, each taken two cycles apart) falls behind, so the other banks can
-  step down and expire a slot one tick younger before it reaches its older
-  slot. A probe outside the testbench on 99fa6f2 (run `order-probe-2`)
-  found this in 235 of 770 arranged cases with the record register held
-  for 512 cycles or more, and in 44 of 480 with 24 or more small older
-  slots in one bank. The pass-end change of 2f054a8 does not touch a wait
-  inside a pass, so the break stands at the present commit; that comes
-  from reading the RTL, and the probe was not run again. A threshold
-  shared by all banks of all four slices would mend it, and needs new
-  signals between the slices and the top and a new floorplan of both
-  levels. Not mended.
 - A stale slot waits to expire while egress backpressure keeps its bank's
   record register full, and once the register frees it can take up to 8
   more ticks.
+- The two testbench cases of the pressure order across banks read only
+  the ports. That the held bank's record register was full rests on the
+  number of frames sent against the two records that the top holds for a
+  slice, and the order check reads the order of punts at the egress, which
+  the specification leaves free between items (testbench record).
 - Two mutants survive at each level. At the top, the register port's reset
   synchronizer with its first stage never reset survives because the
   specification allows it (the first access is taken one `reg_clk` edge
@@ -286,8 +274,12 @@ c12d505 raises the pressure threshold with the ages at each tick,
 pressure began, so that the first pass sees every slot, and 2f054a8 ends
 that pass on the slot before the one under the pointer in the first cycle
 of pressure, so that a pointer waiting on a nomination as pressure begins
-no longer cuts the first pass to one slot. Each change has a testbench case
-in the pressure run that fails without it. Any later RTL
+no longer cuts the first pass to one slot. 990bb95 gives all eight banks
+one threshold: the top's `fre_passctl` steps every bank down together once
+each slice reports on its new output `pressure_done` that both its banks
+have finished their pass, over the new slice input `pressure_step`, so a
+bank that waits on its nominations no longer falls behind the others. Each
+change has a testbench case in the pressure run that fails without it. Any later RTL
 change needs a reason from a report, a review or a failing test.
 
 The outlines that the slices' 52% utilization gives, for the limits:
@@ -325,7 +317,7 @@ tall as the buffer macro stacks need.
 The project needs the tools installed on the build machine on the PATH: `signoff` (the
 sign-off command, which judges every level; only its SIGNOFF PASS signs a
 level off), Verilator, Icarus Verilog, Yosys with read_slang, SymbiYosys
-(`sby`, with Z3) for the mutant proofs, OpenROAD and
+(`sby`, with Z3) for the proofs, OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), KLayout,
 Python 3 with python-sat 1.9.dev27 from PyPI (the ATPG's SAT search;
 `.ci/run` installs it) and g++. `make model` also needs Debian's `rumur`. Only the ASAP7 kit is
@@ -351,7 +343,7 @@ used.
 | `make patcheck-slice`, `make patcheck-top` | the first 64 patterns of a level simulated through the chains on the final netlists; `make patcheck-bad` shows a flipped bit, a cut chain and a two-clock capture failing; `make patcheck-top-four-state` runs the top's first `PATCHECK_TOP_FOUR_STATE` patterns (4) in four-state Icarus, about nine minutes for four |
 | `make power-cycle` | the power-cycle simulation on the RTL and the final netlists, its bad inputs, and the UPF read back against the netlist |
 | `make ir125` | static drop at 1.25 times the workload at both levels, added along each rail, with maps in `runs/img/` |
-| `make verif` | equivalence proofs of two bank mutants (sby, in CI) |
+| `make verif` | equivalence proofs of two bank mutants and the proof of the shared pressure passes (sby, in CI) |
 | `make check-sram-power` | the SRAM power that sign-off adds, against the last power reports |
 | `make bench`, `make mutants`, `make coverage` | the function checks through the sign-off tool |
 | `make model` | both Murphi models (outside CI, about two minutes) |
