@@ -44,7 +44,8 @@ FRE_ROUTE_SCRIPTS := rc.tcl supplies.tcl
 fre_top_PLACE_SCRIPTS := scan_stitch_top.tcl iso_nets.tcl
 fre_top_CTS_SCRIPTS := cts_post_top.tcl cts_leaves.tcl
 fre_slice_ROUTE_SCRIPTS := grt_slews.tcl
-# The database that the top's finish step reads: the ECO's (see below)
+# The database that each level's finish step reads: the ECO's (see below)
+fre_slice_ROUTED := 5_4_eco.odb
 fre_top_ROUTED := 5_4_eco.odb
 
 .PHONY: FORCE
@@ -140,7 +141,7 @@ endef
 $(eval $(call fre_level,fre_slice,slice,outline_slice.tcl pins_slice.tcl macros_slice.tcl pdn_slice.tcl))
 $(eval $(call fre_level,fre_top,top,outline_top.tcl pins_top.tcl macros_top.tcl pdn_top.tcl ../fre_top/pin_order.txt,$(FRE_BUILD)/fre_slice/results/fre_slice.lef,$(FRE_BUILD)/fre_slice/reports/scan_chains.txt $(addprefix $(FRE_BUILD)/fre_slice/results/fre_slice_,slow.lib typ.lib fast.lib),$(FRE_BUILD)/fre_slice/results/6_final.gds))
 
-# ECO on the routed top: Vt swaps, split nets, sizing and hold buffers, routed
+# ECO on each routed level: Vt swaps, split nets, sizing and hold buffers, routed
 # in place, from the routed and filled database (5_3_fillcell.odb, which the
 # ECO leaves as it is). The incremental route runs in sessions of its own, a
 # new one after each stop on a pin without an access point (eco_route.tcl).
@@ -152,31 +153,36 @@ FRE_ECO_CORES := 8
 # Hold under this slack (ps) at either corner gets a hold buffer.
 FRE_ECO_HOLD_TARGET := 12
 FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_route.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
-fre_eco = $(call fre_orfs,fre_top) run NUM_CORES=$(FRE_ECO_CORES) FRE_ECO_HOLD_TARGET=$(FRE_ECO_HOLD_TARGET)
-$(top_RESULTS)/5_3_fillcell.odb: $(top_RESULTS)/5_route.odb
-$(FRE_STAMPS)/fre_top.eco: $(top_RESULTS)/5_3_fillcell.odb FORCE
-	$(FRE_STAMP) $@ --config $(FRE_ROOT)/flow/fre_top/config.mk --section eco \
-		--files $< $(top_RESULTS)/5_route.sdc $(FRE_ECO_SCRIPTS) \
+# $(1) level, $(2) short name
+define fre_eco_stage
+$$($(2)_RESULTS)/5_3_fillcell.odb: $$($(2)_RESULTS)/5_route.odb
+$(FRE_STAMPS)/$(1).eco: $$($(2)_RESULTS)/5_3_fillcell.odb FORCE
+	$(FRE_STAMP) $$@ --config $(FRE_ROOT)/flow/$(1)/config.mk --section eco \
+		--files $$< $$($(2)_RESULTS)/5_route.sdc $(FRE_ECO_SCRIPTS) \
 		--text '$(FRE_DONT_USE) $(FRE_ECO_CORES) $(FRE_ECO_HOLD_TARGET)'
-$(top_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/fre_top.eco
-	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+$$($(2)_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/$(1).eco
+	$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef
-	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		FRE_ECO_INPUT=5_3_fillcell.odb FRE_ECO_SPEF=5_3_fillcell.spef FRE_ECO_EDIT=5_4_eco_edit.odb
 	for attempt in 1 2 3 4 5; do \
-		rm -f $(FRE_BUILD)/fre_top/objects/eco_retry; \
-		$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+		rm -f $(FRE_BUILD)/$(1)/objects/eco_retry; \
+		$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$$$attempt \
 			FRE_ECO_EDIT=5_4_eco_edit.odb FRE_ECO_RETRY=eco_retry FRE_ECO_OUTPUT=5_4_eco.odb && break; \
-		test -f $(FRE_BUILD)/fre_top/objects/eco_retry || exit 1; \
-		test $$attempt -lt 5 || { echo "eco: the route stopped on DRT-1231 five times"; exit 1; }; \
+		test -f $(FRE_BUILD)/$(1)/objects/eco_retry || exit 1; \
+		test $$$$attempt -lt 5 || { echo "eco: the route stopped on DRT-1231 five times"; exit 1; }; \
 	done
-	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_extract \
+	$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_extract \
 		FRE_ECO_INPUT=5_4_eco.odb FRE_ECO_SPEF=5_4_eco.spef
-	$(fre_eco) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
 		FRE_ECO_INPUT=5_4_eco.odb FRE_ECO_SPEF=5_4_eco.spef
-	cp $@ $(top_RESULTS)/5_route.odb
-.PHONY: top-eco
-top-eco: $(top_RESULTS)/5_4_eco.odb
+	cp $$@ $$($(2)_RESULTS)/5_route.odb
+.PHONY: $(2)-eco
+$(2)-eco: $$($(2)_RESULTS)/5_4_eco.odb
+endef
+fre_eco = $(call fre_orfs,$(1)) run NUM_CORES=$(FRE_ECO_CORES) FRE_ECO_HOLD_TARGET=$(FRE_ECO_HOLD_TARGET)
+$(eval $(call fre_eco_stage,fre_slice,slice))
+$(eval $(call fre_eco_stage,fre_top,top))
 
 # Slice views for the top from the final layout and its parasitics, each
 # corner in a session of its own

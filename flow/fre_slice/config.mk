@@ -93,6 +93,12 @@ export SKIP_REPORT_METRICS = 1
 # again after the timing repair.
 export POST_GLOBAL_ROUTE_TCL = $(FRE_SCRIPTS)/grt_slews.tcl
 
+# eco
+# As at the top. The slice's registered ports keep the moved and added cells
+# on paths between its own registers.
+export FRE_ECO_SETUP_MARGIN = 10
+export FRE_ECO_ROUNDS    = 6
+
 # finish
 # The flow's own drop report, on this level's supply nets
 export PWR_NETS_VOLTAGES = VDD_SW $(VOLTAGE)

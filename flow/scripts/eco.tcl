@@ -1,4 +1,4 @@
-# ECO on the routed top: the edits, which eco_route.tcl routes in place
+# ECO on a routed level: the edits, which eco_route.tcl routes in place
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FRE_ECO_INPUT) 5_route.sdc
