@@ -52,7 +52,7 @@ fre_top_ROUTED := 5_4_eco.odb
 FORCE:
 
 # Stages of one level: $(1) level, $(2) short name, $(3) its own floorplan scripts,
-# $(4) views of hardened blocks, $(5) what their placement reads of them,
+# $(4) views of hardened blocks, $(5) what placement and the later stages read of them,
 # $(6) their layouts
 define fre_level
 $(2)_RESULTS := $(FRE_BUILD)/$(1)/results
@@ -98,16 +98,16 @@ $$($(2)_RESULTS)/3_place.odb: $(FRE_STAMPS)/$(1).dpl
 $(2)-place: $$($(2)_RESULTS)/3_place.odb
 
 # cts
-$(FRE_STAMPS)/$(1).cts: $$($(2)_RESULTS)/3_place.odb FORCE
-	$$(call fre_stamp,$(1),cts,$$< $$($(2)_RESULTS)/3_place.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_CTS_SCRIPTS) $($(1)_CTS_SCRIPTS)) $(wildcard $(FRE_ROOT)/constraints/$(1)*.sdc))
+$(FRE_STAMPS)/$(1).cts: $$($(2)_RESULTS)/3_place.odb FORCE $(5)
+	$$(call fre_stamp,$(1),cts,$$< $$($(2)_RESULTS)/3_place.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_CTS_SCRIPTS) $($(1)_CTS_SCRIPTS)) $(wildcard $(FRE_ROOT)/constraints/$(1)*.sdc) $(5))
 $$($(2)_RESULTS)/4_cts.odb: $(FRE_STAMPS)/$(1).cts
 	$$(call fre_orfs,$(1)) do-cts
 .PHONY: $(2)-cts
 $(2)-cts: $$($(2)_RESULTS)/4_cts.odb
 
 # route
-$(FRE_STAMPS)/$(1).route: $$($(2)_RESULTS)/4_cts.odb FORCE
-	$$(call fre_stamp,$(1),route,$$< $$($(2)_RESULTS)/4_cts.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)))
+$(FRE_STAMPS)/$(1).route: $$($(2)_RESULTS)/4_cts.odb FORCE $(5)
+	$$(call fre_stamp,$(1),route,$$< $$($(2)_RESULTS)/4_cts.sdc $(addprefix $(FRE_SCRIPTS)/,$(FRE_ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)) $(5))
 $$($(2)_RESULTS)/5_route.odb: $(FRE_STAMPS)/$(1).route
 	$$(call fre_orfs,$(1)) do-route
 .PHONY: $(2)-route
@@ -153,12 +153,12 @@ FRE_ECO_CORES := 8
 # Hold under this slack (ps) at either corner gets a hold buffer.
 FRE_ECO_HOLD_TARGET := 12
 FRE_ECO_SCRIPTS := $(addprefix $(FRE_SCRIPTS)/,eco.tcl eco_route.tcl eco_extract.tcl eco_measure.tcl eco_report.tcl)
-# $(1) level, $(2) short name
+# $(1) level, $(2) short name, $(3) timing views of hardened blocks
 define fre_eco_stage
 $$($(2)_RESULTS)/5_3_fillcell.odb: $$($(2)_RESULTS)/5_route.odb
-$(FRE_STAMPS)/$(1).eco: $$($(2)_RESULTS)/5_3_fillcell.odb FORCE
+$(FRE_STAMPS)/$(1).eco: $$($(2)_RESULTS)/5_3_fillcell.odb FORCE $(3)
 	$(FRE_STAMP) $$@ --config $(FRE_ROOT)/flow/$(1)/config.mk --section eco \
-		--files $$< $$($(2)_RESULTS)/5_route.sdc $(FRE_ECO_SCRIPTS) \
+		--files $$< $$($(2)_RESULTS)/5_route.sdc $(FRE_ECO_SCRIPTS) $(3) \
 		--text '$(FRE_DONT_USE) $(FRE_ECO_CORES) $(FRE_ECO_HOLD_TARGET)'
 $$($(2)_RESULTS)/5_4_eco.odb: $(FRE_STAMPS)/$(1).eco
 	$$(call fre_eco,$(1)) RUN_SCRIPT=$(FRE_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
@@ -182,7 +182,7 @@ $(2)-eco: $$($(2)_RESULTS)/5_4_eco.odb
 endef
 fre_eco = $(call fre_orfs,$(1)) run NUM_CORES=$(FRE_ECO_CORES) FRE_ECO_HOLD_TARGET=$(FRE_ECO_HOLD_TARGET)
 $(eval $(call fre_eco_stage,fre_slice,slice))
-$(eval $(call fre_eco_stage,fre_top,top))
+$(eval $(call fre_eco_stage,fre_top,top,$(addprefix $(FRE_BUILD)/fre_slice/results/fre_slice_,slow.lib typ.lib fast.lib)))
 
 # Slice views for the top from the final layout and its parasitics, each
 # corner in a session of its own

@@ -331,7 +331,7 @@ used.
 | `make ci` | bench, mutants and coverage, mutant proofs, case and pin order checks, flow through global placement of the slice with its checks, early sign-off of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below; fails unless every level says SIGNOFF PASS and every one of the project's own checks passes (about 4 hours at eight flow threads in `closure-6`) |
 | `make slice-final`, `make top-final` | the flow of a level to GDS (the top builds the slice first) |
-| `make top-eco` | the top's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place in sessions of its own (a new one after each stop on a pin without an access point) |
+| `make slice-eco`, `make top-eco` | a level's ECO on the routed database: threshold voltage, split nets, sizing and hold cells, routed in place in sessions of its own (a new one after each stop on a pin without an access point) |
 | `make handoff` | both levels to GDS with their views, then GDS, LEF, Liberty, netlist, SPEF of each corner, SDC of each mode, UPF, pin order, scan description and sign-off results in `build/handoff/` |
 | `make handoff-check` | every hand-off view present and read by KLayout, OpenROAD or OpenSTA; `make handoff-check-bad` shows it failing on bad copies |
 | `make slice-check-final`, `make top-check-final` | utilization, aspect, channels, pin sides, macros, scan chains, routing layers, SLVT share and bumps on the final layouts |
