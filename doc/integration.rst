@@ -321,6 +321,10 @@ delivered layout.
        ``cpl_desc[92]``, ``scan_out[3]``, ``cpl_desc[5]``, ``slice_idle``
      - max_capacitance 70.6 to 85.0 fF
 
+The two pins added later for the pressure passes have the same kind of
+limits in run ``closure-9``: ``pressure_step`` a max_transition of 320 ps,
+and ``pressure_done`` a max_capacitance of 84.8 fF at SS.
+
 Before the limits were added the top drove the slices' ``scan_in`` and
 ``timeout_ticks`` pins with up to 1.68 ns of slew, which neither its repair
 nor its sign-off saw and which failed flat timing at SS in the functional

@@ -72,6 +72,9 @@ Units and pipeline
    * - ``fre_pwrctl``
      - top
      - power sequencer, clamp enable, slice reset
+   * - ``fre_passctl``
+     - top
+     - pressure passes: one threshold step for every bank of every slice
    * - ``fre_iso``
      - top
      - clamps on every slice output, from kit AND and OR cells
