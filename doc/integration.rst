@@ -16,9 +16,11 @@ final netlists and their coverage reports to the hand-off. Each level's
 hand-off folder carries its own sign-off summary with the verdict, the open
 items and the main figures. Its timer sweep can break the pressure order of
 the interface specification (section Expiry) when a tick falls inside a
-pressure pass. The present RTL mends that, and both levels of it are laid
-out and signed off (run ``closure-8``), but no release carries it yet: a
-release waits for a whole ``make signoff`` from a clean checkout (README,
+pressure pass, and when one bank's sweep falls behind the others. The
+present RTL mends both, with one threshold for all banks and two new slice
+pins, ``pressure_step`` and ``pressure_done``, and both levels of it are
+laid out and signed off (run ``closure-9``), but no release carries it yet:
+a release waits for a whole ``make signoff`` from a clean checkout (README,
 Status).
 
 Hand-off views

@@ -731,6 +731,21 @@ is an estimate.
      - test coverage 97.10% slice, 95.78% top; every step of ``make
        signoff`` passes, run as its make target on one build, not as one
        whole run
+   * - ``closure-9``
+     - 990bb95 (RTL), af5dac4 (layouts), d71295b (slice sign-off),
+       a9a04de (top sign-off and checks)
+     - both
+     - GDS of both levels with the shared pressure threshold, a slice ECO,
+       SIGNOFF PASS (slice 28 checks, top 29), the project's own checks
+     - +25.1 slice, +25.0 top (sign-off, SS); the slice's first sign-off
+       -3.4, before its ECO
+     - 0
+     - +12.6 slice, +11.5 top (sign-off, FF)
+     - 0
+     - 0 (router and sign-off); top ECO routed in its second session
+     - test coverage 97.19% slice, 95.78% top; every step of ``make
+       signoff`` passes, run as its make target on one build, not as one
+       whole run; top mutant 22 survives
 
 Records
 -------
@@ -778,6 +793,9 @@ Records
 - Closure run 8: both levels after the sweep's pass-end change, the cause
   of ``closure-7``'s ECO routing violations and the ECO's route in
   sessions of its own
+- Closure run 9: both levels with the pressure threshold shared by all
+  banks, the proof and testbench cases, the slice's ECO and the stamps of
+  the stages that read the slice's views
 - Static drop at 1.25 times the peak workload: the workload's activity,
   both levels' drop and their sum along each rail, where the macros draw
   their current
@@ -785,10 +803,10 @@ Records
 ``make pictures`` draws ``img/fre_slice_final.png`` and
 ``img/fre_top_final.png`` from the routed databases
 (``flow/scripts/picture.py``), and ``make ir125`` draws the ``ir125_``
-maps. The layout pictures come from ``closure-8``. The ``ir125_`` maps
+maps. The layout pictures come from ``closure-9``. The ``ir125_`` maps
 come from ``closure-5`` (``make ir125`` on the build of ``closure-6`` drew
-the same files again), as their record says; ``closure-8``'s maps stayed in
-its build. ``fre_slice_place.png`` and
+the same files again), as their record says; the maps of ``closure-8``
+and ``closure-9`` stayed in their builds. ``fre_slice_place.png`` and
 ``fre_top_place.png`` came from the placed databases of ``slice-place-1``
 and ``top-place-3``, and the ``fre_top_macros_`` ones from the two macro
 arrangements (their record).

@@ -9,44 +9,45 @@ and punted fragments leave on a 256-bit egress stream. The design is ASAP7,
 with four hardened slices on a switched rail and 24 SRAM macros, taken from
 RTL to GDS with OpenROAD-flow-scripts and our own Tcl.
 
-![routed top level of run closure-8 with the four slices in the north row](runs/img/fre_top_final.png)
+![routed top level of run closure-9 with the four slices in the north row](runs/img/fre_top_final.png)
 
 The Ischia-FRE specification, the Ischia-FRE interface (ports and
 registers), the integration notes and the design review are in `doc/`.
 
 ## Status
 
-Both levels are signed off at the present commit, in run `closure-8`: the
+Both levels are signed off at the present commit, in run `closure-9`: the
 slice partition (`fre_slice`) gives SIGNOFF PASS with 28 checks and the top
-level (`fre_top`) with 29. The slice's timer sweep changed after release
-1.1, for the pressure order of the interface specification (see RTL
-freeze), so both levels were laid out again. The layouts ran on a fresh
-clone at 2f054a8, and the top's ECO stage onward ran again at ad23c7a
-after its thread count changed. The build folder was copied from
-`closure-7`, and every stage whose inputs had changed by content ran
-again, that is the whole slice and the top from detailed placement on. The sign-off runs and the project's own checks ran on the
-same clone at ad23c7a; the later commits change only documents, run
-records, the layout pictures and `runs/signoff.csv`. A whole `make signoff`
-from a clean checkout and `signoff run --release` were not run at this
-commit, so no release carries the sweep's mend yet. `signoff/pending` is
-empty.
+level (`fre_top`) with 29. The pressure sweeps of all eight banks now share
+one threshold, with two new slice pins (see RTL freeze), so both levels
+were laid out again, the slice with an ECO that moved 9 cells to SLVT. The
+layouts ran at af5dac4 on a build folder copied from `closure-8`, where
+every stage whose inputs had changed by content ran again: the whole
+slice, and the top from synthesis on. The slice's sign-off and its own
+checks ran at d71295b on the same layout, the top's sign-off and the
+project's own checks at a9a04de. The later commits change only the
+testbench, documents, run records, the layout pictures and
+`runs/signoff.csv` (see Open items for the testbench). A whole `make
+signoff` from a clean checkout and `signoff run --release` were not run at
+this commit, so no release carries the shared threshold yet.
+`signoff/pending` is empty.
 
-| figure at the present commit | specification | measured in `closure-8` | state |
+| figure at the present commit | specification | measured in `closure-9` | state |
 |---|---|---|---|
-| setup at SS (slice, top) | 1111 ps, 30 ps uncertainty, 5% derate | slice +3.2 ps; top +26.0 ps in func, +32.2 ps in slices_off (sign-off) | met, slice thin |
-| hold at FF (slice, top) | 10 ps uncertainty | slice +9.5 ps; top +9.6 ps at FF, +17.4 ps at TT, +23.2 ps at SS (sign-off, every mode) | met |
-| slews, clock slews | Liberty and SDC limits; clock 60 ps at TT | 0 pins over; worst 0.296 ns (slice) and 0.287 ns (top) at SS; clock pins 18.3 and 27.0 ps | met |
-| cells | 44,000 (slice) and 34,000 (top) synthesized at most | slice 18,969 synthesized, 22,096 placed; top 31,873 synthesized, 37,607 placed | met |
-| SLVT share | at most 35% of cells | slice 17.3%, top 11.6% (target check) | met |
-| static drop at the workload | slice 0.4%, top 2.0% | slice 0.23%; top VDD 1.19%, VDD_SW 1.06%, VSS 0.89% (sign-off) | met (estimates) |
-| stuck-at test coverage | at least 95% | slice 97.10% listed, 96.32% collapsed, 2,486 patterns, 17.5 ms; top 95.78% listed, 95.10% collapsed, 5,675 patterns, 61.7 ms | met (estimates) |
-| pattern check | 64 patterns of each level through the chains | 0 of 198,622 bits differ (slice, Icarus), 0 of 1,176,926 (top, Verilator, four seeds) | met |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | slice 28 and 18, lines 100%, branches 99.2%; top 28 and 20, lines 99.8%, branches 99.6% | met |
-| power at TT on the workload | none stated | top 123.2 mW with the slices, slice 19.2 mW | estimates |
-| flat timing of both levels | every mode, SS and FF | worst setup +3.2 ps (func SS, inside a slice), worst hold +9.5 ps (FF); every loaded driver annotated | met |
-| scan shift, four-state reset | full scan; no control output unknown after reset | slice 4 chains (2,794 flops), top 16 chains (17,317 flops) shifted through; control outputs of both levels known in every cycle after reset | met |
+| setup at SS (slice, top) | 1111 ps, 30 ps uncertainty, 5% derate | slice +25.1 ps; top +25.0 ps in func, +30.8 ps in slices_off (sign-off) | met |
+| hold at FF (slice, top) | 10 ps uncertainty | slice +12.6 ps; top +11.5 ps at FF, +21.9 ps at TT, +24.1 ps at SS (sign-off, every mode) | met |
+| slews | Liberty and SDC limits | 0 pins over; worst 0.282 ns (slice, SS) and 0.307 ns (top, FF) | met |
+| cells | 44,000 (slice) and 34,000 (top) synthesized at most | slice 18,985 synthesized, 22,063 placed; top 31,900 synthesized, 38,088 placed | met |
+| SLVT share | at most 35% of cells | slice 19.1%, top 11.0% (target check) | met |
+| static drop at the workload | slice 0.4%, top 2.0% | slice 0.28%; top VDD 1.01%, VDD_SW 1.06%, VSS 0.90% (sign-off) | met (estimates) |
+| stuck-at test coverage | at least 95% | slice 97.19% listed, 96.48% collapsed, 3,039 patterns, 21.4 ms; top 95.78% listed, 95.11% collapsed, 6,448 patterns, 70.1 ms | met (estimates) |
+| pattern check | 64 patterns of each level through the chains | 0 of 196,487 bits differ (slice, Icarus), 0 of 1,175,584 (top, Verilator, four seeds) | met |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | slice 28 and 18, lines 100%, branches 98.5%; top 27 and 20, lines 99.8%, branches 99.4% | met |
+| power at TT on the workload | none stated | top 122.8 mW with the slices, slice 19.1 mW | estimates |
+| flat timing of both levels | every mode, SS and FF | worst setup +25.1 ps (func SS), worst hold +11.7 ps (FF); every loaded driver annotated | met |
+| scan shift, four-state reset | full scan; no control output unknown after reset | slice 4 chains (2,797 flops), top 16 chains (17,336 flops) shifted through; control outputs of both levels known in every cycle after reset | met |
 | power-cycle simulation on the final netlists | no unknown output, no loss or duplicate | passes (691 fragments, 264 punts of which 161 `POWER`); UPF read-back: 0 slice outputs through a buffer | met |
-| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.49%, VDD_SW 1.61% (through a slice), VSS 1.38% | met (estimates) |
+| static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.27%, VDD_SW 1.60% (through a slice), VSS 1.43% | met (estimates) |
 | hand-off | every view read back | built with both sign-off summaries at SIGNOFF PASS, every view read back (`make handoff-check`) | met |
 
 Release 1.1, the last release, carries the two pressure-order faults that
@@ -112,15 +113,16 @@ whose SRAM behaviour comes from the kit's fakeram behavioural model.
 
 - A whole `make signoff` from a clean checkout at the present commit and
   `signoff run --release` on its build, for a release with the sweep's
-  mend.
-- The slice's setup margin is 3.2 ps (`execute_bypass` to `slot_valid` in
-  bank 1), down from 9.3 ps in `closure-7`.
+  mends.
+- Top mutant 22 survives in `closure-9`'s sign-off (27 of 30, against 26):
+  no testbench case ticks at threshold 7 inside a pressure pass with slots
+  that reach age 7 behind the pass end that the mutant shortens.
 
 These stay listed from release 1.1:
 
 - Release 1.1's top setup margin is 3.0 ps, from the `out_ready` port to
   the egress holding registers. At the present commit the same path has
-  +26.0 ps (`closure-8`). Nothing was changed for that path; the margin
+  +25.0 ps (`closure-9`). Nothing was changed for that path; the margin
   comes from the new placement.
 - Scan test of the top's own flops needs the slice rail on (design review,
   row DR-17).
@@ -128,8 +130,8 @@ These stay listed from release 1.1:
   (design review, rows DR-24 and DR-26). The chip's memory test must cover
   the macros.
 - The top's stuck-at test coverage is close to the 95% target: 95.72% of
-  listed faults and 95.04% collapsed in release 1.1, 95.78% and 95.10% in
-  `closure-8`. Most of what is left sits behind the
+  listed faults and 95.04% collapsed in release 1.1, 95.78% and 95.11% in
+  `closure-9`. Most of what is left sits behind the
   SRAM read data and on the SRAM inputs (32,392 listed faults untestable
   under the memory model), and an SRAM bypass in test mode, tried as
   `bypass-trial-1`, cost the slice setup and the top's ECO its routing; it
@@ -148,11 +150,14 @@ These stay listed from release 1.1:
   number of frames sent against the two records that the top holds for a
   slice, and the order check reads the order of punts at the egress, which
   the specification leaves free between items (testbench record).
-- Two mutants survive at each level. At the top, the register port's reset
-  synchronizer with its first stage never reset survives because the
-  specification allows it (the first access is taken one `reg_clk` edge
-  sooner, which no rule bounds), and `beyond_total | last` in `fre_bank` is
-  proved equivalent by `make verif`. At the slice, `bank_busy[1]` stuck at
+- Three mutants survive at the top and two at the slice. At the top, the
+  register port's reset synchronizer with its first stage never reset
+  survives because the specification allows it (the first access is taken
+  one `reg_clk` edge sooner, which no rule bounds), `beyond_total | last`
+  in `fre_bank` is proved equivalent by `make verif`, and survivor 22 of
+  `closure-9` (bit 5 of the pass end that a tick at threshold 7 sets,
+  stuck at 0 in one bank of slice 1) has no testbench case yet (open
+  items). At the slice, `bank_busy[1]` stuck at
   0 (`slice_idle` rises one cycle early inside a drain, which no port
   shows) and `record_full` stuck at 1 in the second arbitration step (it
   changes the completion fields only while `cpl_valid` is low) survive.
@@ -186,9 +191,11 @@ These stay listed from release 1.1:
   clock paths is given by a structural argument, not by fault simulation,
   and 3,587 scan-enable faults at the top that the chain tests do not
   prove stay undetected.
-- One coverage arm stays unreached in `fre_egress` and one in `fre_sweep`
-  (the `TICKS` of 7, which `fre_regs` never passes); the run record on the
-  testbench explains both.
+- One coverage arm stays unreached in `fre_egress` and two in `fre_sweep`:
+  the `TICKS` of 7, which `fre_regs` never passes, and the pressure step
+  at threshold 0, which needs pressure to last a whole pass after every
+  slot old enough has gone. The run records on the testbench and of
+  `closure-9` explain them.
 - The power-cycle simulation on netlists is zero-delay, shortened to 1,200
   cycles on and 600 off, and some clamp faults (outputs read only with a
   valid) show only in its UPF read-back.
