@@ -127,11 +127,25 @@ registers (+25.0 ps). The worst hold at FF, +11.5 ps, is between two record
 registers of ``fre_cplq`` on a scan path. The top's mutants are 27 of 30
 and 20 of 20. Beside the two survivors of before (``beyond_total | last``
 in ``fre_bank``, proved equivalent by ``make verif``, and the register
-port's reset synchronizer), survivor 22 is new: bit 5 of the pass end that
+port's reset synchronizer), survivor 22 was new: bit 5 of the pass end that
 a tick at threshold 7 sets, stuck at 0 in one bank of slice 1. No testbench
-case ticks at threshold 7 inside a pass with slots that then reach age 7
+case ticked at threshold 7 inside a pass with slots that then reach age 7
 behind the mutated pass end. Lines are 99.8% and branches 99.4%, with the
 two sweep arms of the slice unreached here too.
+
+The testbench case ``pressure_tick_restart`` (testbench record), written
+from the specification afterwards, fails 8 of its 16 cases on that mutant
+in a scratch copy and passes on the RTL. With it, sign-off's mutant check
+ran again on its own at both levels (``--only mutants``, ``--only
+mutants,coverage`` at the slice)::
+
+    fre_top    all 93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20 caught
+    fre_slice  all 93.333 %, 28 of 30 caught; control 90 %, 18 of 20 caught; lines 100 %, branches 98.54 %
+
+The survivors are those of before at both levels. ``make bench`` passes at
+both levels with the new case. The full sign-off runs above are not run
+again for the new case, so their bench and mutant figures are those of the
+testbench before it.
 
 .. list-table::
    :header-rows: 1

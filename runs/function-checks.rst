@@ -477,6 +477,46 @@ egress, which the specification leaves free. The same holds at seeds 2 to 4.
 The two cases add about 220,000 cycles, so the pressure run takes about
 790,000 (watchdog 860,000) and about 11 s of wall time.
 
+The top's mutant check then left one survivor in the sweep: bit 5 of the
+pass end that a tick sets at threshold 7, stuck at 0 in slice 1 bank 1, so
+that this bank's pass can end up to 32 slots early. ``pressure_tick_restart``
+kills it, written from the Expiry section of the interface specification.
+Slice 1 bank 1 holds 64 one-cell slots, one on every index, that reach age 7
+with a tick, and the other seven banks hold 112 one-cell slots one tick
+younger. Pressure begins 16 to 56 cycles before that tick and needs 48 cells
+back, which the older bank alone can give before it has visited all its
+slots, so no younger slot may go for ``PRESSURE`` at all, and at least 48
+older slots must go. The older bank takes its slots one at a time and is the
+last to finish the pass that the tick starts. Each of the 16 cases writes
+``TIMEOUT`` four cycles later, which moves the ticks against the sweep walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``pressure_tick_restart``
+   * - a9a04de with the pass end's bit 5 at 0 in slice 1 bank 1
+     - 8 of 16 cases fail
+   * - a9a04de
+     - passes
+
+The failing cases are cases 2 to 9, which fits the half of the walk in
+which the pointer stands on slot 32 or above at the tick, though the pointer
+was not probed. Each lets a younger slot go after 34 to 36 older ones, for
+example::
+
+    pressure tick restart: case 2, TIMEOUT written at 108, bank 2 slot 40 of group 2 went at cycle 3778 after 35 older slots, only 38 older slots went for PRESSURE
+
+On the unchanged RTL every case lets 51 older slots go and no younger one.
+The case adds about 67,000 cycles, so the pressure run takes about 858,000
+(watchdog 930,000) and 12 s of wall time. It reads only the ports, but the
+layout (one older slot per index, so that the older bank finishes last) was
+sized from reading the sweep and pass control RTL. The mutant was built in a
+scratch copy through a parameter set for slice 1 bank 1 alone, and that run
+used a scratch testbench that ran this case alone after boot, with the same
+checks. Only seed 1 was run. The sign-off tool's own mutant check is the
+judge of the survivor (run record of ``closure-9``).
+
 The slice's mutants in ``closure-7``'s sign-off: 28 of 30 over all modules
 (survivors 8, ``bank_busy[1]``, and 18, ``record_full`` at 1, as before) and
 18 of 20 in control logic. The control draw changed with the sweep's text:

@@ -2486,8 +2486,8 @@ module fre_tb;
 
   // buffer pressure from frames that never complete
   task automatic run_pressure();
-    // the pressure order cases take about 790,000 cycles
-    watchdog_cycles = 860000;
+    // the pressure order cases take about 860,000 cycles
+    watchdog_cycles = 930000;
     exact_mode = 0;
     boot(0);
     wait_power_state(P_ON, 3000, "power-up after reset");
@@ -2565,6 +2565,7 @@ module fre_tb;
     pressure_stalled_expiry();
     pressure_crowded_bank();
     pressure_held_record();
+    pressure_tick_restart();
   endtask
 
   // Core reset with a TIMEOUT write held through it, of PRESCALE 0 and TICKS 0 unless
@@ -3356,6 +3357,144 @@ module fre_tb;
     end
     if (failed.size() > 0) begin
       fail($sformatf("pressure held record: %0d of 8 cases fail, first %s", failed.size(), failed[0]));
+    end
+  endtask
+
+  // Oldest first when a tick comes during the first pass at threshold 7. Slice 1 bank 1
+  // holds 64 one-cell slots, one on every index, that reach age 7 with the tick, and the
+  // other seven banks hold 16 one-cell slots each, one tick younger. Pressure begins 16 to
+  // 56 cycles before the tick and needs 48 cells back, so 48 to 52 older slots go, the
+  // count recovers before their bank has visited all 64, and no younger slot may go at
+  // all. The older bank takes its slots one at a time, so it is the last to finish the
+  // pass that the tick starts, and a pass that ended early would let the other banks step
+  // down to age 6 while older slots are still inside. Each case writes TIMEOUT four cycles
+  // later than the case before, which moves the ticks against the sweep walk, so the 16
+  // cases put the tick at every fourth place of the walk.
+  task automatic pressure_tick_restart();
+    int others[0:6] = '{0, 1, 2, 3, 4, 6, 7};
+    int unsigned base;
+    bit [7:0] saved_mask;
+    string failed[$];
+    int state;
+    bit clamps;
+    bit ack;
+    int ready;
+    int free;
+
+    saved_mask = allow_mask;
+    allow_mask = 8'b1000_0000;
+    accept_tag = 0;
+    for (int n = 0; n < 16; n++) begin
+      int unsigned start;
+      int unsigned handshake;
+      int unsigned trigger;
+      bit gone[0:63];
+      int older_punts;
+      int younger_punts;
+      int last_older;
+      int unsigned punts_before;
+      string line;
+
+      for (int i = 0; i < 64; i++) begin
+        gone[i] = 0;
+      end
+      older_punts = 0;
+      younger_punts = 0;
+      last_older = -1;
+      line = "";
+
+      // No tick until the second TIMEOUT write, which starts period 0 with PRESCALE 1
+      pressure_phase_reset(base, 32'h0000_FFFF);
+      punts_before = stat_reason[R_PRESSURE];
+      pressure_phase_wait(base, 100 + 4 * n, "TIMEOUT write");
+      start = cyc - base;
+      reg_write_word(A_TIMEOUT, 32'h0000_0001);
+      handshake = cyc - base - start;
+      if (handshake > 28) begin
+        fail($sformatf("pressure tick restart: case %0d, the TIMEOUT write took %0d cycles", n, handshake));
+      end
+
+      // older slots in period 0
+      pressure_phase_wait(base, start + 40, "older slots");
+      for (int i = 0; i < 64; i++) begin
+        push_frag(8'd0, key_at(1, 1, i, 1), 0, 32, 0, 0);
+      end
+      wait_sender_idle(1000);
+
+      // younger slots in period 1, on every fourth index of the other banks
+      pressure_phase_wait(base, start + 512 + 40, "younger slots");
+      for (int j = 0; j < 16; j++) begin
+        for (int m = 0; m < 7; m++) begin
+          push_frag(8'd0, key_at(others[m] % 4, others[m] / 4, 4 * j, 2), 0, 32, 0, 0);
+        end
+      end
+      wait_sender_idle(1000);
+
+      // 784 cells more in periods 2 and 3 hold 960 in all
+      pressure_phase_wait(base, start + 1024 + 40, "buffer fill");
+      for (int f = 0; f < 13; f++) begin
+        push_frag(8'd0, key_at(others[f % 7] % 4, others[f % 7] / 4, 1 + 4 * (f / 7), 3), 0, f < 12 ? 2048 : 512, 0, 0);
+      end
+      wait_sender_idle(3000);
+      read_status(state, clamps, ack, ready, free);
+      if (state != P_ON || free != 64) begin
+        fail($sformatf("pressure tick restart: case %0d, power state %0d and %0d free cells after the fill, expected %0d and 64",
+                       n, state, free, P_ON));
+      end
+
+      // Tick 7 comes 30 to 58 cycles after the trigger, and 48 cells leave 16 free
+      pressure_phase_wait(base, start + 7 * 512 - 30, "trigger");
+      if (stat_reason[R_PRESSURE] != punts_before) begin
+        line = {line, ", PRESSURE punts before the trigger"};
+      end
+      trigger = cyc - base;
+      push_frag(8'd0, key_at(others[0] % 4, others[0] / 4, 2, 4), 0, 1536, 0, 0);
+
+      // Order is judged up to tick 8, which comes after start + 4096
+      while (cyc - base < start + 8 * 512 - 16) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready === 1'b1 && out_first === 1'b1 && out_punt === 1'b1 &&
+            out_reason === 3'(R_PRESSURE)) begin
+          int group;
+          int slot;
+          group = int'(out_frag_id) >> KEY_SHIFT;
+          slot = (int'(out_frag_id) >> (2 + BANK_BITS)) % 64;
+          if (group == 1) begin
+            if (!gone[slot]) begin
+              gone[slot] = 1;
+              older_punts = older_punts + 1;
+              last_older = cyc - base;
+            end
+          end else begin
+            if (younger_punts == 0) begin
+              line = {line, $sformatf(", bank %0d slot %0d of group %0d went at cycle %0d after %0d older slots",
+                                      slot_of(out_tunnel, out_frag_id) % NBANKS, slot, group, cyc - base, older_punts)};
+            end
+            younger_punts = younger_punts + 1;
+          end
+        end
+      end
+      if (older_punts < 48) begin
+        line = {line, $sformatf(", only %0d older slots went for PRESSURE", older_punts)};
+      end
+
+      $display("pressure tick restart: case %0d, TIMEOUT written at %0d in %0d cycles, trigger at %0d, %0d older slots out by %0d, %0d younger PRESSURE punts",
+               n, start, handshake, trigger, older_punts, last_older, younger_punts);
+      if (line != "") begin
+        failed.push_back($sformatf("case %0d, TIMEOUT written at %0d%s", n, start, line));
+      end
+    end
+
+    pressure_phase_reset(base);
+    wait_power_state(P_ON, 3000, "power-up after the last tick restart case");
+    set_timeout(0, 0, 1);
+    allow_mask = saved_mask;
+    $display("pressure tick restart: %0d of 16 cases fail", failed.size());
+    foreach (failed[i]) begin
+      $display("pressure tick restart: %s", failed[i]);
+    end
+    if (failed.size() > 0) begin
+      fail($sformatf("pressure tick restart: %0d of 16 cases fail, first %s", failed.size(), failed[0]));
     end
   endtask
 

@@ -25,9 +25,12 @@ layouts ran at af5dac4 on a build folder copied from `closure-8`, where
 every stage whose inputs had changed by content ran again: the whole
 slice, and the top from synthesis on. The slice's sign-off and its own
 checks ran at d71295b on the same layout, the top's sign-off and the
-project's own checks at a9a04de. The later commits change only the
-testbench, documents, run records, the layout pictures and
-`runs/signoff.csv` (see Open items for the testbench). A whole `make
+project's own checks at a9a04de. The later commits change only
+documents, run records, the layout pictures, `runs/signoff.csv` and the
+testbench, which gains `pressure_tick_restart` for a mutant that survived
+the top's sign-off run. With it, the mutant checks of both levels and the
+bench ran again at the present testbench: the top catches 28 of 30 and 20
+of 20, the slice 28 of 30 and 18 of 20. A whole `make
 signoff` from a clean checkout and `signoff run --release` were not run at
 this commit, so no release carries the shared threshold yet.
 `signoff/pending` is empty.
@@ -42,7 +45,7 @@ this commit, so no release carries the shared threshold yet.
 | static drop at the workload | slice 0.4%, top 2.0% | slice 0.28%; top VDD 1.01%, VDD_SW 1.06%, VSS 0.90% (sign-off) | met (estimates) |
 | stuck-at test coverage | at least 95% | slice 97.19% listed, 96.48% collapsed, 3,039 patterns, 21.4 ms; top 95.78% listed, 95.11% collapsed, 6,448 patterns, 70.1 ms | met (estimates) |
 | pattern check | 64 patterns of each level through the chains | 0 of 196,487 bits differ (slice, Icarus), 0 of 1,175,584 (top, Verilator, four seeds) | met |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | slice 28 and 18, lines 100%, branches 98.5%; top 27 and 20, lines 99.8%, branches 99.4% | met |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | slice 28 and 18, lines 100%, branches 98.5%; top 28 and 20 (27 in the sign-off run, before `pressure_tick_restart`), lines 99.8%, branches 99.4% | met |
 | power at TT on the workload | none stated | top 122.8 mW with the slices, slice 19.1 mW | estimates |
 | flat timing of both levels | every mode, SS and FF | worst setup +25.1 ps (func SS), worst hold +11.7 ps (FF); every loaded driver annotated | met |
 | scan shift, four-state reset | full scan; no control output unknown after reset | slice 4 chains (2,797 flops), top 16 chains (17,336 flops) shifted through; control outputs of both levels known in every cycle after reset | met |
@@ -114,9 +117,6 @@ whose SRAM behaviour comes from the kit's fakeram behavioural model.
 - A whole `make signoff` from a clean checkout at the present commit and
   `signoff run --release` on its build, for a release with the sweep's
   mends.
-- Top mutant 22 survives in `closure-9`'s sign-off (27 of 30, against 26):
-  no testbench case ticks at threshold 7 inside a pressure pass with slots
-  that reach age 7 behind the pass end that the mutant shortens.
 
 These stay listed from release 1.1:
 
@@ -150,14 +150,11 @@ These stay listed from release 1.1:
   number of frames sent against the two records that the top holds for a
   slice, and the order check reads the order of punts at the egress, which
   the specification leaves free between items (testbench record).
-- Three mutants survive at the top and two at the slice. At the top, the
-  register port's reset synchronizer with its first stage never reset
-  survives because the specification allows it (the first access is taken
-  one `reg_clk` edge sooner, which no rule bounds), `beyond_total | last`
-  in `fre_bank` is proved equivalent by `make verif`, and survivor 22 of
-  `closure-9` (bit 5 of the pass end that a tick at threshold 7 sets,
-  stuck at 0 in one bank of slice 1) has no testbench case yet (open
-  items). At the slice, `bank_busy[1]` stuck at
+- Two mutants survive at each level. At the top, the register port's reset
+  synchronizer with its first stage never reset survives because the
+  specification allows it (the first access is taken one `reg_clk` edge
+  sooner, which no rule bounds), and `beyond_total | last` in `fre_bank` is
+  proved equivalent by `make verif`. At the slice, `bank_busy[1]` stuck at
   0 (`slice_idle` rises one cycle early inside a drain, which no port
   shows) and `record_full` stuck at 1 in the second arbitration step (it
   changes the completion fields only while `cpl_valid` is low) survive.
