@@ -21,9 +21,11 @@ slice partition (`fre_slice`) gives SIGNOFF PASS with 28 checks and the top
 level (`fre_top`) with 29. The pressure sweeps of all eight banks now share
 one threshold, with two new slice pins (see RTL freeze), so both levels
 were laid out again, the slice with an ECO that moved 9 cells to SLVT. The
-layouts ran at af5dac4 on a build folder copied from `closure-8`, where
-every stage whose inputs had changed by content ran again: the whole
-slice, and the top from synthesis on. The slice's sign-off and its own
+layouts ran from 990bb95 on, on a build folder copied from `closure-8`,
+where every stage whose inputs had changed by content ran again: the whole
+slice with its new ECO stage, and the top from synthesis on, its tree
+stage onward again after the slice's ECO. Their inputs equal those of
+af5dac4 by content. The slice's sign-off and its own
 checks ran at d71295b on the same layout, the top's sign-off and the
 project's own checks at a9a04de. The later commits change only
 documents, run records, the layout pictures, `runs/signoff.csv` and the
@@ -53,8 +55,8 @@ this commit, so no release carries the shared threshold yet.
 | static drop at 1.25 x the peak workload | 3% on each rail, bump to cell | VDD 1.27%, VDD_SW 1.60% (through a slice), VSS 1.43% | met (estimates) |
 | hand-off | every view read back | built with both sign-off summaries at SIGNOFF PASS, every view read back (`make handoff-check`) | met |
 
-Release 1.1, the last release, carries the two pressure-order faults that
-the sweep's first two changes mend. It is cut from run
+Release 1.1, the last release, carries the pressure-order faults that the
+sweep's later changes mend (see RTL freeze). It is cut from run
 `closure-6`, `make signoff` from a clean
 checkout (an empty build folder) at commit 5880bd2, which took 3 h 58 min.
 It adds test sign-off to release 1.0. Both levels give SIGNOFF PASS, the
@@ -203,7 +205,7 @@ These stay listed from release 1.1:
 ## Release 1.1
 
 Release 1.1 is commit 5880bd2 with the build of `closure-6`. Its timer
-sweep has the two pressure-order faults that c12d505 and 99fa6f2 mend.
+sweep has the pressure-order faults that c12d505, 99fa6f2 and 990bb95 mend.
 `signoff run --release` on it (run `release-4`) gives:
 
     SIGNOFF PASS fre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
