@@ -217,7 +217,9 @@ pictures from this build; the drop maps of ``make ir125`` stayed in the
 build.
 
 The landing checks (``bash .ci/run`` with an empty home folder) on a clean
-clone at af5dac4: 12 passed, 0 failed, 17 minutes.
+clone at af5dac4: 12 passed, 0 failed, 17 minutes; and at 912385e, with
+``pressure_tick_restart``: 12 passed, 0 failed, 14 minutes. The later
+commits change only documents and run records.
 
 Not run
 -------
